@@ -7,8 +7,8 @@ CONFIG := signoff/disparity_estimator.toml
 JOBS ?= 6
 
 include flow/flow.mk
--include flow/eco.mk
--include scripts/scripts.mk
+include flow/eco.mk
+include scripts/scripts.mk
 
 .PHONY: all ci cases model-test bench mutants early check-floorplan
 

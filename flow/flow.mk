@@ -191,13 +191,17 @@ flow-layer-rc:
 	$(FLOW_OPENROAD) -no_init -exit -python $(FLOW_ROOT)/flow/fit_layer_rc.py $(FLOW_RESULTS)/6_final.odb \
 	  $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/layer_rc.tcl 1.12
 
-# Sign-off of the whole block, from a clean checkout through GDS
+# Sign-off of the whole block, from a clean checkout through the ECO's GDS, then the project's own
+# checks on that layout (scripts/scripts.mk); both run, and the target fails if either fails
 FLOW_SIGNOFF ?= signoff
 signoff-run:
 	cd $(FLOW_ROOT) && $(FLOW_SIGNOFF) run signoff/disparity_estimator.toml --out build/signoff_full -j 8
 
-signoff: backend
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run
+signoff: eco
+	@rc=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run || rc=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-scripts || rc=1; \
+	exit $$rc
 
 # The floorplan and scan targets, and the placement picture
 CHECK_FLOORPLAN = $(FLOW_OPENROAD) -no_init -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py \

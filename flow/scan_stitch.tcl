@@ -84,6 +84,40 @@ for {set chain 0} {$chain < $pixel_chains} {incr chain} {
   lappend chains [u_turn [lmap item [lrange $by_height $first $last] {lindex $item 0}] $column_width]
 }
 
+# A flop whose reset pin is driven by the reset tree, not by a tie cell
+proc has_async_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Each chain ends on a flop with an asynchronous reset, the one nearest the chain's end, so that its
+# scan_out is known from reset on in functional mode (a flop without reset holds an unknown value
+# until its first load). A synchronizer's first stage is never taken.
+proc end_on_reset_flop {flops chain pattern} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $flops $index]
+    if {[has_async_reset $inst] && ![regexp $pattern [$inst getName]]} {
+      set moved [expr {[llength $flops] - 1 - $index}]
+      puts "scan_stitch: chain $chain ends on [$inst getName] ($moved places from the end of the snake)"
+      return [concat [lreplace $flops $index $index] [list $inst]]
+    }
+  }
+  error "scan_stitch: chain $chain has no flop with an asynchronous reset to end on"
+}
+set ended {}
+foreach flops $chains {
+  lappend ended [end_on_reset_flop $flops [llength $ended] $first_stage_pattern]
+}
+set chains $ended
+
 # Every scan flop in exactly one chain
 set scan_flop_count 0
 foreach inst [$block getInsts] {

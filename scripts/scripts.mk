@@ -39,7 +39,8 @@ UTILIZATION_RUN = cd $(SCRIPTS_ROOT) && $(SCRIPTS_PYTHON) scripts/utilization.py
   --netlist $(SCRIPTS_FLOW_RESULTS)/1_2_yosys.v --build $(SCRIPTS_BUILD)/utilization
 CLOCK_SKEW_RUN = cd $(SCRIPTS_ROOT) && $(SCRIPTS_PYTHON) scripts/clock_skew.py --database $(LAYOUT_DB)
 
-.PHONY: loop loop-bad scan-sim scan-sim-bad xcheck xcheck-bad offsets offsets-bad utilization utilization-bad \
+PHONY_FINAL := final-netlist final-scripts
+.PHONY: $(PHONY_FINAL) loop loop-bad scan-sim scan-sim-bad xcheck xcheck-bad offsets offsets-bad utilization utilization-bad \
   clock-skew clock-skew-bad scripts-checks scripts-bad
 
 loop:
@@ -90,6 +91,25 @@ clock-skew:
 clock-skew-bad:
 	@$(call expect_failure,$(CLOCK_SKEW_RUN) --sram-clock-at-root --build $(SCRIPTS_BUILD)/clock_skew_bad \
 	  --report $(SCRIPTS_BUILD)/clock_skew_bad.txt,$(SCRIPTS_BUILD)/clock_skew_bad.txt,u_sram/u_macro/A_CLK [0-9.]* ns ahead at slow)
+
+# The final layout: the ECO's database and the netlist written from it (fill and tap cells included)
+FINAL_RESULTS := $(SCRIPTS_ROOT)/build/flow/results/ihp-sg13g2/disparity_estimator/eco
+FINAL_DB := $(FINAL_RESULTS)/6_final.odb
+FINAL_BUILD := $(SCRIPTS_BUILD)/final
+FINAL_NETLIST := $(FINAL_BUILD)/disparity_estimator.v
+
+final-netlist:
+	@test -f $(FINAL_DB) || { echo "final-netlist: no final database $(FINAL_DB); run make eco"; exit 1; }
+	mkdir -p $(FINAL_BUILD)
+	cd $(SCRIPTS_ROOT) && NETLIST_DB=$(FINAL_DB) NETLIST_OUT=$(FINAL_NETLIST).new \
+	  openroad -no_init -exit scripts/write_netlist.tcl > $(FINAL_BUILD)/write_netlist.log 2>&1
+	if cmp -s $(FINAL_NETLIST).new $(FINAL_NETLIST); then rm $(FINAL_NETLIST).new; \
+	else mv $(FINAL_NETLIST).new $(FINAL_NETLIST); fi
+
+# Loop, scan shift, four-state reset, utilization and clock skew on the final layout; reports in build/scripts/final
+final-scripts: final-netlist
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j1 loop scan-sim xcheck utilization clock-skew \
+	  NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) LAYOUT_DB=$(FINAL_DB) SCRIPTS_BUILD=$(FINAL_BUILD)
 
 # Each check uses up to four threads, so these run one after the other
 scripts-checks:
