@@ -52,5 +52,8 @@ Test
 Eight scan chains: chain 0 (``scan_in[0]`` to ``scan_out[0]``) on
 ``apb_pclk``, chains 1 to 7 on ``pix_clk``. In shift both clocks run at 40 ns
 with ``test_mode`` and ``scan_en`` high. ``test_mode`` bypasses the reset
-synchronizers and must be low in functional operation. The SRAMs have no scan
+synchronizers and must be low in functional operation. In functional operation
+each ``scan_out`` follows the last flip-flop of its chain, which has an
+asynchronous reset, so it holds that flip-flop's reset value while its domain's
+reset is held. The SRAMs have no scan
 and no BIST access; their BIST ports are tied off inside the block.

@@ -312,7 +312,9 @@ transfers.
 
 Every flip-flop is a scan flip-flop except the first stage of a synchronizer.
 There are eight chains: chain 0 for the APB domain and chains 1 to 7 for the
-pixel domain, so no chain mixes clocks. In ``shift`` the tester drives both
+pixel domain, so no chain mixes clocks. Each chain ends on a flip-flop with an
+asynchronous reset, so that every ``scan_out`` is known from reset on in
+functional operation. In ``shift`` the tester drives both
 clocks at 40 ns with ``test_mode`` and ``scan_en`` at 1. Clock gates are
 ``sg13g2_slgcp_1`` behind ``clock_gate``, one for each register group with an
 enable, with ``scan_en`` on the test enable. The SRAMs are not gated.
