@@ -34,3 +34,12 @@ check-floorplan: flow-check
 
 # Continuous integration: function, flow through global placement, early sign-off, floorplan targets
 ci: model-test bench place early check-floorplan
+
+# Pictures of the final layout for runs/, reduced from the flow's final report images of the ECO variant
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/disparity_estimator/$(ECO_VARIANT)
+IMAGEMAGICK ?= convert
+.PHONY: runs-pictures
+runs-pictures:
+	$(IMAGEMAGICK) $(ECO_REPORTS)/final_all.webp.png -resize 1200x -colors 256 $(FLOW_ROOT)/runs/layout.png
+	$(IMAGEMAGICK) $(ECO_REPORTS)/final_placement.webp.png -resize 1200x -colors 256 $(FLOW_ROOT)/runs/placement.png
+	$(IMAGEMAGICK) $(ECO_REPORTS)/final_congestion.webp.png -resize 1200x -colors 256 $(FLOW_ROOT)/runs/congestion.png
