@@ -93,3 +93,23 @@ operation. ``flow/scan_stitch.tcl`` now ends each chain on the reset
 flip-flop nearest its end (run 08). The spatial loop (7 cycles), scan shift
 (8 chains, 4,770 flip-flops), utilization and clock-skew scripts passed on
 this netlist.
+
+After the ECO
+-------------
+
+The ECO on this layout ended clean after three rounds (setup slow -0.083,
+then -0.055, -0.006, +0.056 ns). ``signoff run --only
+slack,electrical,routing,clocks`` on it (``build/signoff_run7eco``)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: wire_length_um=1.6528e+06 period_ns=6.734 setup_slack_ns=0.055626 hold_slack_ns=0.044703
+
+and, on a copy of the same files under a configuration that differs only in
+its [files] paths (``build/signoff_rehearsal7``, ``--only
+gatesim,equiv,structure,crossings,placement,antenna,grid,ir,drc,lvs``), all
+ten passed; DRC with the main and extra rules took 7,741 s, and notes that
+density was not checked. This was the first DRC and LVS of an ECO database.
+Run 08 replaced this layout because of the scan chain ends.

@@ -74,7 +74,7 @@ standard-cell area placed in the core.
      -
 
    * - 06 ECO, signoff slack and electrical
-     - this record's commit
+     - 5b05483
      - ``eco/6_final``
      - +0.111
      - 0
@@ -82,5 +82,32 @@ standard-cell area placed in the core.
      - 0
      - 0 (router)
      -
+   * - 07 fitted wire RC
+     - 4d9eefe
+     - ``6_final``, signoff without DRC and LVS
+     - -0.083
+     - -0.147
+     - +0.0285
+     - 0
+     - 0 (router)
+     - 920,752 (with macros)
+   * - 07 same, ECO
+     - 4d9eefe (3 rounds)
+     - ``eco/6_final``, signoff slack, electrical, routing, clocks; antenna, equiv, gatesim, lvs, ir on a copy
+     - +0.0556
+     - 0
+     - +0.0447
+     - 0
+     - 0 (signoff drc, main and extra)
+     -
+   * - 08 chains end on reset flops, ECO
+     - c7516a8
+     - ``eco/6_final``, full ``signoff run``
+     - +0.1555
+     - 0
+     - +0.0245
+     - 0
+     - 0 (signoff drc, main and extra)
+     - 920,901 (with macros)
 
 Each run has a record beside this table.
