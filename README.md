@@ -108,10 +108,11 @@ The design has one level, so there is no flat-timing script.
 
 - Metal and active density are not checked (`signoff`'s DRC says so), and
   the macro carries no metal fill: fill and density are left to the chip.
-- `make signoff` from a clean clone was started at commit d8995bc and had
-  reproduced run 08's figures through the ECO's round 0 (5_1_grt func
-  +0.154 ns, shift +3.812 ns; ECO round 0 setup -0.075 ns) when this was
-  written; its sign-off had not finished.
+- `make signoff` from a clean clone was started at commit d8995bc; it
+  reproduced run 08's figures through the ECO (global route func +0.154 ns,
+  shift +3.812 ns; ECO clean after two rounds at setup +0.155 ns, hold
+  +0.025 ns at fast), and its sign-off run had not finished when this was
+  written.
 - The limits' planned cell count (`cells = 60000`) is twice the statement of
   work's "about 30,000 placed cells". `signoff`'s size check bounds the
   synthesized cells by 1.5 times it and passes (it counts 22,841 of the
