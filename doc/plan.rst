@@ -412,6 +412,25 @@ their SRAMs. Scan replacement follows the floorplan, before the grid, and the
 eight chains are stitched by location after global placement. Each stage
 writes its database, so a run restarts from the stage that changed.
 
+Transition limit
+~~~~~~~~~~~~~~~~
+
+The Liberty files bound a transition only at the edge of their tables
+(2.51 ns at the slow corner), and the flow has no crosstalk analysis, so a
+slow edge on a long wire would go unseen. Both modes' SDCs therefore set a
+maximum transition of 0.64 ns on every pin. It is the smaller of two
+figures. A tenth of the 6.734 ns pixel period is 0.67 ns, a customary bound
+for data edges. The cells' delay tables have points at 0.64 ns and 1.26 ns of
+input transition, so any slower edge is timed by interpolation over that
+wide step. The flop setup tables step from 0.52 to 1.26 ns. Clock pins stay
+far below the limit (sign-off holds them to 0.15 ns at the typical corner),
+so there is no separate clock-path limit.
+
+Electrical repair in the flow aims at 80% of the limit (0.51 ns), because
+the estimates before routing read less than the extracted wires on long
+nets. The ECO on the routed database repairs what the extraction still
+finds over 0.64 ns.
+
 Outline and RTL freeze
 ----------------------
 
@@ -436,5 +455,12 @@ placement grid:
 
 The arrangement fits with its planned 150 um gap and 40 um halos: the west
 strip is 194.9 um, the central channel 631.1 um and each store channel
-122.3 um. From here on an RTL change needs a reason from a report, a review
+122.3 um. The specification holds the die to this outline with a goal on the die
+area between 1,836,730 and 1,836,732 um2 (2347.38 x 782.46 um gives
+1,836,731 um2), which every sign-off run checks.
+
+The size check of the specification has a ceiling of 60,000 cells. That is
+twice the estimate of about 30,000 placed cells, because synthesis settings
+alone move the count by about half (section Flow). The estimate stays about
+30,000 placed cells. From here on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit.

@@ -7,6 +7,7 @@
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Placement repair
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_resize_pre.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair_pre.tcl
 
 # Clock tree
@@ -30,11 +31,11 @@ export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.08
 
 # Electrical repair with room for the routed wires
-# The SRAM outputs allow 0.06 pF and their inputs a 0.38 ns slew at the fast corner. A small gate on
-# a 700 um wire met the 2.51 ns slew limit at global route and missed it once extracted, and such
-# nets lost up to 0.35 ns of setup there, so slew is repaired down to half the limit.
+# The SRAM outputs allow 0.06 pF and their inputs a 0.38 ns slew at the fast corner. Slew is held to
+# the SDC's 0.64 ns, and repaired to 80% of it because long nets read less before routing than
+# once extracted. The ECO repairs what extraction still finds over the limit.
 export CAP_MARGIN = 30
-export SLEW_MARGIN = 50
+export SLEW_MARGIN = 20
 
 # Global route
 # The capacities below hold for global route only. The placer reads the floorplan's flat 0.3.

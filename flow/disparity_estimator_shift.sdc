@@ -14,6 +14,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source flow/disparity_estimator_boundary.sdc
+
+# Design rules
+# Data and clock transitions are held to 0.64 ns, the last point of the library's delay tables below
+# 1.26 ns and under a tenth of the pixel period. There is no crosstalk analysis, so edges stay short.
+set_max_transition 0.64 [current_design]
+
 source /opt/signoff/sdc.tcl
 set pixel_timing [at_mean_arrival pix_clk]
 set apb_timing [at_mean_arrival apb_pclk]

@@ -70,3 +70,9 @@ max = 18.0
 figure = "frame_cycles"
 value = "bench_row_cycles * 540"
 max = 2475000
+
+# Outline, fixed at RTL freeze: die 2347.38 x 782.46 um (3:1, 46% utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 1836730
+max = 1836732

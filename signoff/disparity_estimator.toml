@@ -2,16 +2,23 @@ include = ["signoff/disparity_estimator.limits.toml", "signoff/disparity_estimat
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/disparity_estimator/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/disparity_estimator/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/disparity_estimator/eco/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/disparity_estimator/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/disparity_estimator/eco/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/disparity_estimator/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Transition limit of both modes' SDC, derived in the physical plan
+[timing]
+max_slew_ns = 0.64
 
 [[mode]]
 name = "func"
