@@ -499,15 +499,16 @@ held low for at least 4 cycles of its own clock, with that clock running, so
 that the synchronizer stages of the handshakes are refilled. The other clock
 may be stopped. In ``test_mode`` the synchronizers are bypassed.
 
-After its own reset each side ignores the other side's handshake signals for
-15 cycles of its own clock, and the pixel side sends no status in that time.
-A reset can cut a request or an acknowledge to a short pulse, which the other
-side may still answer, and the wait lets that answer settle before the side
-acts on it. The first configuration copy and the first status after a pixel
-reset therefore come about 100 ns later than they would otherwise. The
-handshakes are safe while the pixel period is below 1.33 APB periods and the
-APB period below 9.5 pixel periods; the specified clocks give 0.34, and the
-``shift`` mode's equal clocks give 1.
+We number the rising edges of a side's own clock after its reset, with
+edge 1 the first edge that samples the reset pin high. The synchronizer
+releases the logic at edge 2. The side then ignores the other side's
+handshake signals up to edge 17, so edge 18 is the first at which it can take
+a copy or an acknowledge, and the pixel side raises no status request before
+edge 18. A reset can cut a request or an acknowledge to a short pulse, which
+the other side may still answer, and the wait lets that answer settle before
+the side acts on it. The handshakes are safe while the pixel period is below
+1.33 APB periods and the APB period below 9.5 pixel periods; the specified
+clocks give 0.34, and the ``shift`` mode's equal clocks give 1.
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +536,43 @@ No port accepts a transfer while the logic behind it is in reset: the stream
 ready outputs are low while the pixel reset is asserted or not yet released,
 and ``apb_pready`` is low while the APB reset is asserted or not yet
 released.
+
+First beat after a pixel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel side takes its copy at the first ``pix_clk`` edge, from edge 18 on,
+at which its synchronized request is high. ``ref_ready`` and ``cur_ready``
+rise at the next edge, and the first beat of each stream can move at the edge
+after that. ``temporal_ready`` stays low, since pass 0 of frame 0 reads no
+temporal records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - copy taken at
+     - ready rises at
+     - first beat can move at
+   * - ``pix_rst_n`` alone, with snapshot valid and the APB side idle
+       (``apb_psel`` low, ``apb_presetn`` high) until ready rises
+     - edge 18
+     - edge 19
+     - edge 20
+   * - first apply after the pixel side lost its copy, counting the
+       ``pix_clk`` edges after the ``apb_pclk`` edge that completes the
+       ``APPLY`` write
+     - edge 3
+     - edge 4
+     - edge 5, and not before edge 20 after the reset
+
+In the first case the request is back in time at the specified clocks. The
+APB side raises it at most four ``apb_pclk`` cycles (80 ns) after
+``pix_rst_n`` falls, and it must enter the request synchronizer before
+edge 16, which comes at least 19 ``pix_clk`` cycles (128 ns) after the fall.
+Later transfers do not hold the streams, because a copy that lands during a
+frame waits for the next frame start. In silicon the request synchronizer can
+take one edge more than a simulation without delays, so in the second case
+the copy, ready and first beat can each come one edge later.
 
 Where requests meet
 -------------------

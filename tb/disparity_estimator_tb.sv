@@ -12,16 +12,13 @@ module disparity_estimator_tb;
   localparam int MAX_ERRORS = 5;
   localparam int RECORDS_IN_BLOCK = 4;
 
-  // Stream ready after a pixel reset, in falling pix_clk edges from the
-  // release. The logic leaves reset at rising edge 2 and ignores the request
-  // for 15 cycles, so the copy lands at rising edge 18 at the earliest and
-  // ready shows at falling edge 19. At the latest the request leaves at edge
-  // 18, crosses two APB flops and a missed edge into the APB request register
-  // (four APB cycles, 12 pixel cycles), then two pixel flops and a missed edge
-  // (3), the copy and ready (2), and ready shows by falling edge 36. That
-  // holds only with apb_psel low and the snapshot valid.
-  localparam int READY_EARLIEST = 19;
-  localparam int READY_LATEST = 36;
+  // First stream beat after a pixel reset, as the rising pix_clk edge at
+  // which it can move. We count from the release of pix_rst_n, or from the
+  // APB edge that completes the first apply when the pixel side has no
+  // configuration. A request that already waits lands at edge 18 and ready
+  // rises at 19. The request of an apply lands at the third pixel edge.
+  localparam int ACCEPT_AFTER_RELEASE = 20;
+  localparam int ACCEPT_AFTER_APPLY = 5;
   localparam int LATENCY_ROUNDS = 40;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -228,6 +225,17 @@ module disparity_estimator_tb;
   bit ready_seen = 1'b0;
   int ready_latency = 0;
 
+  // What decides the first stream beat after a pixel reset
+  longint release_cycle = 0;
+  longint apply_cycle = 0;
+  longint accept_cycle = 0;
+  longint accept_from = 0;
+  string accept_event = "";
+  bit request_waits = 1'b0;
+  bit apply_due = 1'b0;
+  bit apply_landing = 1'b0;
+  int accept_checks = 0;
+
   // Row-turn holds of the turns run. Every third row turn holds the current
   // stream until the previous row's last record is out and then a random
   // while longer, and the turn after that drops record_ready near the end of
@@ -408,14 +416,53 @@ module disparity_estimator_tb;
       record_hold_row = -1;
       since_pix_release = 0;
       ready_seen = 1'b0;
+      apply_due = 1'b0;
+      apply_landing = 1'b0;
+      if (!apb_presetn || apb_psel)
+        request_waits = 1'b0;
       last_progress = pix_cycle;
     end else begin
       since_pix_release++;
+      if (since_pix_release == 1)
+        release_cycle = pix_cycle;
+
+      // Exact edge of the first beat, where the bench knows what the request does
+      if (!ready_seen && (!apb_presetn || apb_psel))
+        request_waits = 1'b0;
+      if (!ready_seen && !apb_presetn)
+        apply_landing = 1'b0;
+      accept_cycle = 0;
+      accept_from = release_cycle;
+      accept_event = "pix_rst_n rose";
+      if (request_waits) begin
+        accept_cycle = release_cycle + ACCEPT_AFTER_RELEASE;
+      end else if (apply_landing) begin
+        accept_cycle = apply_cycle + ACCEPT_AFTER_APPLY;
+        accept_from = apply_cycle;
+        accept_event = "the first APPLY";
+        if (accept_cycle < release_cycle + ACCEPT_AFTER_RELEASE) begin
+          accept_cycle = release_cycle + ACCEPT_AFTER_RELEASE;
+          accept_from = release_cycle;
+          accept_event = "pix_rst_n rose";
+        end
+      end
       if (!ready_seen && (ref_ready || cur_ready || temporal_ready)) begin
         ready_seen = 1'b1;
         ready_latency = since_pix_release;
+        if (!(ref_ready && cur_ready))
+          fail($sformatf("only one of ref_ready and cur_ready rose after pix_rst_n (%b, %b)", ref_ready, cur_ready));
+        if (accept_cycle != 0) begin
+          accept_checks++;
+          if (pix_cycle + 1 != accept_cycle)
+            fail($sformatf("first stream beat can move at pixel edge %0d after %s, expected edge %0d",
+                           pix_cycle + 1 - accept_from, accept_event, accept_cycle - accept_from));
+        end
+      end else if (!ready_seen && accept_cycle != 0 && pix_cycle + 1 > accept_cycle) begin
+        fail($sformatf("no stream ready for pixel edge %0d after %s", accept_cycle - accept_from, accept_event));
+        request_waits = 1'b0;
+        apply_landing = 1'b0;
       end
-      if (since_pix_release < READY_EARLIEST && (ref_ready || cur_ready || temporal_ready || record_valid))
+      if (since_pix_release < ACCEPT_AFTER_RELEASE && (ref_ready || cur_ready || temporal_ready || record_valid))
         fail($sformatf("a stream port is active %0d cycles after pix_rst_n rose", since_pix_release));
       if (no_config && (ref_ready || cur_ready || temporal_ready || record_valid))
         fail("a stream port is active before any configuration was applied");
@@ -635,6 +682,12 @@ module disparity_estimator_tb;
     apb_answer_error = apb_pslverr;
 
     // The rising edge between completes the transfer
+    @(posedge apb_pclk);
+    if (apply_due && apb_request_write && apb_request_address == ADDR_APPLY && !apb_answer_error) begin
+      apply_cycle = pix_cycle;
+      apply_landing = 1'b1;
+      apply_due = 1'b0;
+    end
     @(negedge apb_pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -695,6 +748,8 @@ module disparity_estimator_tb;
   endtask
 
   function automatic void note_apply(input int tag);
+    if (no_config && pix_rst_n)
+      apply_due = 1'b1;
     snapshot_valid_model = 1'b1;
     no_config = 1'b0;
     tag_applied = tag;
@@ -797,7 +852,9 @@ module disparity_estimator_tb;
     join
   endtask
 
+  // A reset of the pixel side alone, with the snapshot valid and the APB side idle, finds the request waiting
   task automatic pulse_pix_reset(input int cycles);
+    request_waits = snapshot_valid_model && apb_presetn && !apb_psel;
     pix_rst_n = 1'b0;
     if (!snapshot_valid_model)
       no_config = 1'b1;
@@ -1090,9 +1147,9 @@ module disparity_estimator_tb;
       for (int i = 0; i < 200 && !ready_seen; i++)
         pix_cycles(1);
       $display("pixel reset %0d released at APB phase %0.2f ns: ready %0d cycles later", round, phase, ready_latency);
-      if (!ready_seen || ready_latency > READY_LATEST)
-        fail($sformatf("stream ready rose %0d cycles after pix_rst_n, later than %0d",
-                       ready_seen ? ready_latency : 200, READY_LATEST));
+      if (!ready_seen || ready_latency != ACCEPT_AFTER_RELEASE)
+        fail($sformatf("first stream beat can move %0d cycles after pix_rst_n rose, expected %0d",
+                       ready_seen ? ready_latency : 200, ACCEPT_AFTER_RELEASE));
       if (ready_latency < latency_min)
         latency_min = ready_latency;
       if (ready_latency > latency_max)
@@ -1594,6 +1651,7 @@ module disparity_estimator_tb;
     if (errors == 0 && record_next > record_total)
       fail("more records than the case holds");
     if (errors == 0) begin
+      $display("first stream beat checked to the edge after %0d pixel resets", accept_checks);
       $display("test %s: %0d records checked, no error", test_name, record_next);
       $display("BENCH PASS");
     end else begin
