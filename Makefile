@@ -9,6 +9,8 @@ JOBS ?= 6
 include flow/flow.mk
 include flow/eco.mk
 include scripts/scripts.mk
+include scripts/density.mk
+include flow/views.mk
 
 .PHONY: all ci cases model-test bench mutants early check-floorplan
 

@@ -191,16 +191,21 @@ flow-layer-rc:
 	$(FLOW_OPENROAD) -no_init -exit -python $(FLOW_ROOT)/flow/fit_layer_rc.py $(FLOW_RESULTS)/6_final.odb \
 	  $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/layer_rc.tcl 1.12
 
-# Sign-off of the whole block, from a clean checkout through the ECO's GDS, then the project's own
-# checks on that layout (scripts/scripts.mk); both run, and the target fails if either fails
+# Sign-off of the whole block, from a clean checkout through the ECO's GDS and the hand-off views,
+# then the project's own checks on that layout (scripts/scripts.mk); every step runs, and the target
+# fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 FLOW_SIGNOFF ?= signoff
+SIGNOFF_ARGS ?=
 signoff-run:
-	cd $(FLOW_ROOT) && $(FLOW_SIGNOFF) run signoff/disparity_estimator.toml --out build/signoff_full -j 8
+	cd $(FLOW_ROOT) && $(FLOW_SIGNOFF) run signoff/disparity_estimator.toml --out build/signoff_full -j 8 $(SIGNOFF_ARGS)
 
 signoff: eco
 	@rc=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views || rc=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check || rc=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run || rc=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-scripts || rc=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) density || rc=1; \
 	exit $$rc
 
 # The floorplan and scan targets, and the placement picture
