@@ -7,7 +7,6 @@
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Placement repair
-export PRE_RESIZE_TCL = $(FLOW_DIR)/place_resize_pre.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair_pre.tcl
 
 # Clock tree

@@ -37,7 +37,7 @@ FLOORPLAN_INPUTS := $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/make_tracks.tc
   $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/check_supply.tcl $(FLOW_ROOT)/flow/floorplan_sdc.tcl
 PLACE_INPUTS := $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/check_supply.tcl \
   $(FLOW_ROOT)/flow/check_constraints.tcl
-PLACE_REPAIR_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/place_resize_pre.tcl $(FLOW_ROOT)/flow/place_repair_pre.tcl \
+PLACE_REPAIR_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/place_repair_pre.tcl \
   $(FLOW_ROOT)/flow/sram_latency.tcl $(FLOW_ROOT)/flow/layer_rc.tcl
 CTS_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \
   $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/clock_arrival.tcl
