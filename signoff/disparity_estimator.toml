@@ -4,11 +4,21 @@ patience = 4
 
 [vars]
 flow = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/disparity_estimator/base/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/disparity_estimator/eco/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/disparity_estimator/eco/6_final.gds"
+odb = "$flow/results/ihp-sg13g2/disparity_estimator/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/disparity_estimator/$variant/6_final.gds"
+
+# Hand-off views, committed from make views and rebuilt by every full run
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
