@@ -1,59 +1,383 @@
 Integration notes
 =================
 
-``disparity_estimator`` is a hard macro of one level, placed between the
-frame-memory reader (south edge) and the view renderer (north edge), with APB,
-clocks, resets and test on the west edge. This page lists what the chip must
-provide and what it must not do. The port list and the register map are in the
-interface specification.
+``disparity_estimator`` is a hard macro of one level, 2347.38 x 782.46 um,
+placed between the frame-memory reader (south edge) and the view renderer
+(north edge), with APB, clocks, resets and test on the west edge. This page is
+for the chip team. It tells how to place, connect, time and test the block
+from its views, without reading the flow. Its figures are those of the
+signed-off layout, run 08 (commit c7516a8), and its views. The port list and the register map
+are in the interface specification.
 
-Clocks and resets
------------------
+Views
+-----
 
-* ``pix_clk`` at 148.5 MHz and ``apb_pclk`` at 50 MHz are asynchronous. The
-  two handshakes between them are safe while the pixel period is below 1.33
-  APB periods and the APB period below 9.5 pixel periods.
-* Both resets are asynchronous, active low, at least 4 cycles of their own
-  clock with that clock running. They may be asserted in any order.
-* After a pixel reset the reader must start every stream again at the
-  beginning of a frame. Records still inside the block are lost.
+``make views`` builds every view into ``build/views`` from the final database
+of the ECO, and ``make signoff`` builds and checks them after the ECO. The
+LEF and the Liberty files are also committed under ``views/``, and every full
+sign-off run proves the committed files equal to the ones just built. The
+others are large and are only built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/views``
+     - committed
+     - contents
+   * - layout
+     - ``disparity_estimator.gds``
+     - no
+     - the signed-off layout, both SRAM layouts merged
+   * - abstract
+     - ``disparity_estimator.lef``
+     - ``views/``
+     - outline, signal pins, supply straps, obstructions
+   * - timing models
+     - ``disparity_estimator_{slow,typ,fast}.lib``
+     - ``views/``
+     - ``func`` mode at each sign-off corner
+   * - netlist for simulation and timing
+     - ``disparity_estimator.v``
+     - no
+     - every cell but fill
+   * - netlist for LVS
+     - ``disparity_estimator.pg.v``
+     - no
+     - every cell, fill included, with supply connections
+   * - parasitics
+     - ``disparity_estimator_{slow,typ,fast}.spef``
+     - no
+     - sign-off's extraction at each corner
+   * - constraints
+     - ``disparity_estimator_{func,shift}_{slow,typ,fast}.sdc``
+     - no
+     - each mode at each corner, every port delay a number
+
+The corners are those of sign-off: slow (1.08 V, 125 C, capacitance x 1.12),
+typical (1.20 V, 25 C) and fast (1.32 V, -40 C, capacitance x 0.88; the SRAM
+views are at -55 C). The SPEF files come from one extraction with the kit's
+rules, scaled for the slow and fast corners as sign-off scales them.
+
+The SDCs are the project's constraints with every port delay resolved to a
+number. The project writes its port delays against the mean clock arrival at
+the block's registers, which differs by corner, so there is one file for each
+mode and corner. They source no other file. Their crossing exceptions name
+pins inside the block, so a top that times the block as a Liberty cell must
+drop those lines.
+
+Abstract
+~~~~~~~~
+
+The LEF is the size of the die. Signal pins are on Metal2 along the north and
+south edges and on Metal3 along the west edge, at their places in the layout.
+The east edge has no pins. ``VDD`` and ``VSS`` are the 31 + 31 vertical
+TopMetal1 straps (``USE POWER`` and ``USE GROUND``). Metal1 to Metal5 and
+TopMetal1 are obstructed over the whole die, apart from each pin and its
+layer's spacing around it. Nothing is on TopMetal2, and no cut layer is
+obstructed, so the chip can drop TopVia2 onto the straps.
+
+The LEF leaves out antenna data, since the tool writes none for an abstract,
+so the chip must protect its own nets that end on the block's inputs. It also
+leaves out the block's Metal5 and Metal1 supply shapes, which lie under the
+obstructions, and ``VDDARRAY!`` of the SRAMs, which is tied to ``VDD`` inside
+the block.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty file was written in a session that loaded only its own corner,
+from the routed database with that corner's extraction and the ``func`` SDC
+with ``test_mode`` and ``scan_en`` held low. The inputs are driven with the
+slew of the boundary's ``sg13g2_buf_4`` rather than by a driving cell, so that
+no arc counts a driver twice. A model holds setup and hold of every input
+against its clock, clock to output of every output, pin capacitances, the
+die area, and the insertion delay from each clock pin to the registers as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+The models carry no derate. A top must apply its own on-chip variation, as
+sign-off does (5% early and late, on cells and wires).
+
+There is no model of the ``shift`` mode. In ``func`` the scan ports are held
+by case analysis and have no arcs, and ``scan_in``, ``scan_out`` and the resets
+are bounded by ``set_max_delay`` only. The chip times shift, the scan ports
+and the reset inputs flat, with ``disparity_estimator.v``, the SPEF and the
+``shift`` SDC.
+
+``make views-check`` times the block as one cell from each Liberty file,
+under the ``func`` port budgets, and compares every port's worst setup and
+hold slack with flat timing of the routed block at the same corner. It
+allows 35 ps. On run 08 the largest differences were +28.1 ps at slow
+(``record_data[30]`` hold), -25.2 ps at typical (``record_ready`` hold) and
++21.9 ps at fast (``cur_valid`` setup), all on ``pix_clk`` ports. The model drives the block's clock
+net, 1.1 mm of wire to its first tree buffer, with an ideal ramp, and flat
+timing through the boundary buffer's resistance, so every ``pix_clk`` port
+moves by up to about 28 ps at the slow corner (setup one way, hold the
+other). The ``apb_pclk`` ports, on a short clock net, agree within 5 ps.
+Hold through the model on the ``pix_clk`` outputs can read up to that much
+better than flat.
+
+Clocks
+------
+
+``pix_clk`` runs at 148.5 MHz (6.734 ns) and ``apb_pclk`` at 50 MHz (20 ns).
+They are asynchronous. The two handshakes between them are safe while the
+pixel period is below 1.33 APB periods and the APB period below 9.5 pixel
+periods. In shift both clocks run at 40 ns.
+
+Each clock has its own tree inside the block. The chip's tree should balance
+the block's clock pins by the insertion below, read from the Liberty models
+(rising edge, from the clock pin to the registers' clock pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion, min / max (ns)
+     - register arrivals, mean (ns)
+   * - ``pix_clk``
+     - slow
+     - 1.404 / 2.108
+     - 2.100
+   * - ``pix_clk``
+     - typical
+     - 0.903 / 1.374
+     -
+   * - ``pix_clk``
+     - fast
+     - 0.628 / 0.969
+     - 0.952
+   * - ``apb_pclk``
+     - slow
+     - 1.002 / 1.086
+     - 1.143
+   * - ``apb_pclk``
+     - typical
+     - 0.641 / 0.700
+     -
+   * - ``apb_pclk``
+     - fast
+     - 0.433 / 0.477
+     - 0.506
+
+The models' minimum includes the clock pins of the SRAMs and of the clock
+gates, which the tree reaches before the registers. The register mean is the arrival that the
+port budgets count from, measured by ``make clock-skew`` on the final layout
+at the slow and fast corners (4,357 ``pix_clk`` and 420 ``apb_pclk``
+registers, spread 0.338 ns and 0.080 ns at slow).
+
+The SRAMs are clocked ahead of their registers on purpose, so that their
+read data has more of the cycle. Their clock pins see the edge
+0.452 to 0.572 ns before the registers that they feed at the slow corner, and
+0.197 to 0.244 ns before at the fast corner.
+This is inside the block and needs nothing from the chip, but a top that
+times the block flat will see it.
+
+Boundary conditions
+-------------------
+
+The block was closed under these conditions. The chip must meet them at the
+block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input delay, max / min (ns)
+     - output delay, max / min (ns)
+   * - frame-memory reader
+     - ``ref_*``, ``cur_*``, ``temporal_*``
+     - ``pix_clk``
+     - 3.7 / 0.0
+     - 3.7 / 0.0 (the ready outputs)
+   * - view renderer
+     - ``record_*``
+     - ``pix_clk``
+     - 3.7 / 0.0 (``record_ready``)
+     - 2.7 / 0.0
+   * - APB
+     - ``apb_*``, ``irq``
+     - ``apb_pclk``
+     - 10.0 / 0.0
+     - 10.0 / 0.0
+   * - scan, in shift
+     - ``scan_in``, ``scan_out``
+     - chain's clock
+     - 10.0 / 0.0
+     - 10.0 / 0.0
+
+Port delays count from the mean arrival of the clock at the block's
+registers, not from the clock pin, so the chip's budget for a path into the
+block ends at the registers' mean insertion above. Every input is driven by
+an ``sg13g2_buf_4`` and every port is loaded with 20 fF. Every transition
+inside the block is held to 0.64 ns at every corner, and the chip should hold
+the block's inputs to that limit as well. The resets (``pix_rst_n``,
+``apb_presetn``) are bounded by one period of their own clock from the pin
+to every register, and have no hold check.
+
+Placement and routing
+---------------------
+
+The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply
+straps. The chip may route over it on TopMetal2 only. Keep other cells and
+blockages at least 5 um away from the north, south and west edges, so that
+the pins on Metal2 and Metal3 can be reached from outside. The macro may be
+mirrored about its vertical axis but not rotated, because its pins' layers
+follow the edges.
+
+Power
+-----
+
+The block's supply pins are the vertical TopMetal1 straps every 75.6 um. Its
+static IR drop was judged with feed points only where chip TopMetal2 straps
+cross them at a pitch of 151.2 um, so the chip must provide TopMetal2 straps
+at 151.2 um or closer over the whole block, joined by TopVia2 to every
+TopMetal1 strap that they cross. Power at the workload is given in the
+README.
+
+The block has no fill. Its density per layer, measured from its GDS by
+``make density`` (window 800 um wide in steps of 400 um, clipped to the
+block's height), is below the kit's minimum on most layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - block (%)
+     - windows, lowest / highest (%)
+     - kit rule, global (%)
+     - kit rule, 800 um window (%)
+   * - Activ
+     - 28.33
+     - 24.63 / 31.94
+     - 35 to 55
+     - 25 to 65
+   * - GatPoly
+     - 16.35
+     -
+     - at least 15
+     -
+   * - Metal1
+     - 24.34
+     - 21.04 / 28.33
+     - 35 to 60
+     - 25 to 75
+   * - Metal2
+     - 11.78
+     - 9.76 / 12.85
+     - 35 to 60
+     - 25 to 75
+   * - Metal3
+     - 14.22
+     - 12.08 / 16.15
+     - 35 to 60
+     - 25 to 75
+   * - Metal4
+     - 10.20
+     - 7.34 / 12.78
+     - 35 to 60
+     - 25 to 75
+   * - Metal5
+     - 16.33
+     - 13.94 / 17.73
+     - 35 to 60
+     - 25 to 75
+   * - TopMetal1
+     - 5.65
+     -
+     - 25 to 70
+     -
+   * - TopMetal2
+     - 0
+     -
+     - 25 to 70
+     -
+
+The kit's rules are those of the SG13G2 layout rules (sections Activ:filler,
+GatPoly:filler, Metal1, Metal(n=2-5), Metal(n):filler, TopMetal1 and
+TopMetal2).
+
+The chip's fill must bring every layer within the kit's global and window
+rules. Fill may go over the block only on TopMetal2 and in the gaps that the
+kit's fill generator finds in Metal1 to Metal5 and TopMetal1; the block's
+rule checks were run without it.
+
+Resets
+------
+
+Both resets are asynchronous when asserted and are released through a
+synchronizer of their own clock. Each must be held low for at least 4 cycles
+of its own clock with that clock running. They may be asserted in any order.
+After a pixel reset the reader must start every stream again at the
+beginning of a frame, and records still inside the block are lost. The
+interface specification gives the exact edge at which the streams are first
+accepted after a reset.
 
 Streams
 -------
 
 The reference, current and temporal streams must be sent independently of one
 another, each as fast as the block takes it. A reader that serialises them
-through one ordered queue will deadlock: a row start needs nine reference tiles
-before its first block, while the current buffer holds only two blocks.
+through one ordered queue will deadlock, because a row start needs nine
+reference tiles before its first block while the current buffer holds only
+two blocks.
 
 For full rate (18 cycles a block) every stream must offer its next beat
-whenever the block is ready. The current stream has the least slack: a gap of
-more than about one cycle a block in ``cur_*`` lowers the rate.
+whenever the block is ready. The current stream has the least slack, and a
+gap of more than about one cycle a block in ``cur_*`` lowers the rate.
 
-The temporal records of a pass are the records of the previous pass of the same
-field, stored by the renderer side and sent back in this pass's row order. The
-upward pass of a field needs the downward pass's last two rows before its
-first block, so the frame memory must return them with little delay. After a
-size change the temporal-valid bits stay set, and the reader has to make up
-records of the new size for the next downward passes.
-
-Power
------
-
-The block's supply pins are vertical TopMetal1 straps every 75.6 um. Static
-IR drop was judged with feed points only where chip TopMetal2 straps cross
-them at a pitch of 151.2 um, so the chip must provide TopMetal2 straps at
-151.2 um or closer over the whole block, joined to every TopMetal1 strap they
-cross. Nothing of the block uses TopMetal2.
+The temporal records of a pass are the records of the previous pass of the
+same field, stored by the renderer side and sent back in this pass's row
+order. The upward pass of a field needs the downward pass's last two rows
+before its first block, so the frame memory must return them with little
+delay. After a size change the temporal-valid bits stay set, and the reader
+has to make up records of the new size for the next downward passes.
 
 Test
 ----
 
-Eight scan chains: chain 0 (``scan_in[0]`` to ``scan_out[0]``) on
-``apb_pclk``, chains 1 to 7 on ``pix_clk``. In shift both clocks run at 40 ns
-with ``test_mode`` and ``scan_en`` high. ``test_mode`` bypasses the reset
-synchronizers and must be low in functional operation. In functional operation
+There are eight scan chains, stitched by location in the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flip-flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``apb_pclk``
+     - 416
+   * - 1 to 7
+     - ``scan_in[1..7]``, ``scan_out[1..7]``
+     - ``pix_clk``
+     - 622 each
+
+In shift both clocks run at 40 ns with ``test_mode`` and ``scan_en`` high.
+``test_mode`` bypasses the reset synchronizers and must be low in functional
+operation, and the tester must hold both resets high. In functional operation
 each ``scan_out`` follows the last flip-flop of its chain, which has an
-asynchronous reset, so it holds that flip-flop's reset value while its domain's
-reset is held. The SRAMs have no scan
-and no BIST access; their BIST ports are tied off inside the block.
+asynchronous reset, so it holds that flip-flop's reset value while its
+domain's reset is held. The SRAMs have no scan and no BIST access, and their
+BIST ports are tied off inside the block.
+
+The project simulates a shift through every chain of the final netlist. No
+test patterns were generated and capture was not simulated.
+
+Not analysed
+------------
+
+These were not analysed for the block, and the chip must cover them if it
+needs them:
+
+* crosstalk (there is no noise or delta-delay analysis; the transition limit
+  of 0.64 ns is the only guard),
+* electromigration of signal and supply wires,
+* dynamic IR drop (only static drop at the workload's average power),
+* metal and active density, and fill (measured above, not met),
+* scan capture and test patterns (only shift is simulated),
+* antenna effects of chip nets that end on the block's pins.

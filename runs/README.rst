@@ -109,5 +109,23 @@ standard-cell area placed in the core.
      - 0
      - 0 (signoff drc, main and extra)
      - 920,901 (with macros)
+   * - 09 transition limit, gain-sized fan-out trees
+     - f473d84
+     - ``6_final``, signoff timing and layout; ECO stopped in round 2
+     - -0.706 (-0.449 after ECO round 1)
+     - -3.214
+     - +0.0257
+     - 0
+     - 0 (router)
+     - 642,420 (cells)
+   * - 09a transition limit without the gain pass
+     - 415b775 (clone)
+     - ``5_1_grt``, flow
+     - +0.083
+     - 0
+     - +0.080
+     - 0
+     -
+     -
 
 Each run has a record beside this table.
