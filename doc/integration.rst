@@ -6,7 +6,8 @@ placed between the frame-memory reader (south edge) and the view renderer
 (north edge), with APB, clocks, resets and test on the west edge. This page is
 for the chip team. It tells how to place, connect, time and test the block
 from its views, without reading the flow. Its figures are those of the
-signed-off layout, run 08 (commit c7516a8), and its views. The port list and the register map
+layout of run 10 (flow of commit 415b775) and its views. Run 10 is
+not signed off yet (its DRC has not been run). The port list and the register map
 are in the interface specification.
 
 Views
@@ -107,15 +108,14 @@ and the reset inputs flat, with ``disparity_estimator.v``, the SPEF and the
 ``make views-check`` times the block as one cell from each Liberty file,
 under the ``func`` port budgets, and compares every port's worst setup and
 hold slack with flat timing of the routed block at the same corner. It
-allows 35 ps. On run 08 the largest differences were +28.1 ps at slow
-(``record_data[30]`` hold), -25.2 ps at typical (``record_ready`` hold) and
-+21.9 ps at fast (``cur_valid`` setup), all on ``pix_clk`` ports. The model drives the block's clock
-net, 1.1 mm of wire to its first tree buffer, with an ideal ramp, and flat
-timing through the boundary buffer's resistance, so every ``pix_clk`` port
-moves by up to about 28 ps at the slow corner (setup one way, hold the
-other). The ``apb_pclk`` ports, on a short clock net, agree within 5 ps.
-Hold through the model on the ``pix_clk`` outputs can read up to that much
-better than flat.
+allows 35 ps, and fails on run 10. The ``apb_pclk`` ports agree within
+5 ps, but every ``pix_clk`` port is off by the same amount, setup one way
+and hold the other: 95 ps at slow, 80 ps at typical and 60 ps at fast (on
+run 08, 28 ps). The model drives the block's clock net, 1.1 mm of wire to
+its first tree buffer, with an ideal ramp, and flat timing drives it
+through the boundary buffer, so the offset follows that net's load. Until
+this is mended, time the ``pix_clk`` ports flat, or take 0.1 ns off the
+model's hold slack on them.
 
 Clocks
 ------
@@ -138,39 +138,39 @@ the block's clock pins by the insertion below, read from the Liberty models
      - register arrivals, mean (ns)
    * - ``pix_clk``
      - slow
-     - 1.404 / 2.108
-     - 2.100
+     - 1.533 / 2.202
+     - 2.270
    * - ``pix_clk``
      - typical
-     - 0.903 / 1.374
+     - 1.002 / 1.422
      -
    * - ``pix_clk``
      - fast
-     - 0.628 / 0.969
-     - 0.952
+     - 0.699 / 0.986
+     - 1.047
    * - ``apb_pclk``
      - slow
-     - 1.002 / 1.086
-     - 1.143
+     - 1.025 / 1.106
+     - 1.177
    * - ``apb_pclk``
      - typical
-     - 0.641 / 0.700
+     - 0.656 / 0.712
      -
    * - ``apb_pclk``
      - fast
-     - 0.433 / 0.477
-     - 0.506
+     - 0.443 / 0.485
+     - 0.521
 
 The models' minimum includes the clock pins of the SRAMs and of the clock
 gates, which the tree reaches before the registers. The register mean is the arrival that the
 port budgets count from, measured by ``make clock-skew`` on the final layout
 at the slow and fast corners (4,357 ``pix_clk`` and 420 ``apb_pclk``
-registers, spread 0.338 ns and 0.080 ns at slow).
+registers, spread 0.376 ns and 0.081 ns at slow).
 
 The SRAMs are clocked ahead of their registers on purpose, so that their
 read data has more of the cycle. Their clock pins see the edge
-0.452 to 0.572 ns before the registers that they feed at the slow corner, and
-0.197 to 0.244 ns before at the fast corner.
+0.443 to 0.586 ns before the registers that they feed at the slow corner,
+and 0.191 to 0.250 ns before at the fast corner.
 This is inside the block and needs nothing from the chip, but a top that
 times the block flat will see it.
 
@@ -251,38 +251,38 @@ block's height), is below the kit's minimum on most layers:
      - kit rule, global (%)
      - kit rule, 800 um window (%)
    * - Activ
-     - 28.33
-     - 24.63 / 31.94
+     - 28.60
+     - 24.74 / 32.44
      - 35 to 55
      - 25 to 65
    * - GatPoly
-     - 16.35
+     - 16.31
      -
      - at least 15
      -
    * - Metal1
-     - 24.34
-     - 21.04 / 28.33
+     - 24.63
+     - 21.16 / 28.82
      - 35 to 60
      - 25 to 75
    * - Metal2
-     - 11.78
-     - 9.76 / 12.85
+     - 11.90
+     - 9.90 / 12.95
      - 35 to 60
      - 25 to 75
    * - Metal3
-     - 14.22
-     - 12.08 / 16.15
+     - 14.53
+     - 12.52 / 16.64
      - 35 to 60
      - 25 to 75
    * - Metal4
-     - 10.20
-     - 7.34 / 12.78
+     - 10.17
+     - 7.28 / 12.72
      - 35 to 60
      - 25 to 75
    * - Metal5
-     - 16.33
-     - 13.94 / 17.73
+     - 16.04
+     - 13.52 / 17.73
      - 35 to 60
      - 25 to 75
    * - TopMetal1

@@ -183,7 +183,7 @@ worst class at global route (+0.23 ns from the slot select to
 worst paths end in the combine's ``first_q`` and the current buffer's slot
 copy (+0.083 ns).
 
-RUN09A_ROUTED
+Run 09a was carried on through routing and the ECO as run 10 (its own record).
 
 Before and after
 ----------------

@@ -127,5 +127,14 @@ standard-cell area placed in the core.
      - 0
      -
      -
+   * - 10 transition limit, stock repair, ECO
+     - 415b775 (clone)
+     - ``eco/6_final``, ``signoff run`` of every check but DRC
+     - +0.2601
+     - 0
+     - +0.0498
+     - 0
+     - not run (0 router markers)
+     - 623,127 (cells)
 
 Each run has a record beside this table.

@@ -10,47 +10,43 @@ about 30,000 placed cells.
 
 ![layout](runs/layout.png)
 
-**Status: not signed off at this commit.** The last signed-off layout is
-run 08, built by the flow of commit c7516a8: `signoff run
-signoff/disparity_estimator.toml` ended in SIGNOFF PASS on it (29 checks
-passed; not applicable: frozen, rebuilt, levels, faults and record), and
-the project's own checks passed on it (runs/08_final.rst). Since then both
-modes' SDCs hold every transition to 0.64 ns (the physical plan derives
-the limit). Run 08's layout misses that limit on 1,720 pins at the slow
-corner, and the first closure run under it, run 09, missed setup by
-0.706 ns before its ECO and 0.449 ns after the first ECO round, because a
-fan-out pass by gain had lengthened the wires by half (runs/09). That pass
-is taken out at this commit, and a layout of this commit's flow reached
-global route with +0.083 ns and the wire length of run 08 (run 09a), but
-has not been routed and signed off. The misses stand in `signoff/pending`.
-Release 1.0 has not been declared.
+**Status: not signed off.** Run 10, the layout of this commit's flow
+(runs/10_limit_stock_repair.rst), passed 29 checks of `signoff run
+signoff/disparity_estimator.toml` with every check but DRC
+(SIGNOFF PARTIAL; DRC not run), among them slack, electrical with the
+0.64 ns transition limit of both modes' SDCs, LVS, the outline goal and the
+rebuilt views. Two of the project's own checks miss on it (clock skew and
+the views against flat timing), and stand in `signoff/pending`. The last
+layout signed off in full is run 08 (commit c7516a8, SIGNOFF PASS, before
+the transition limit, which it misses on 1,720 pins). Release 1.0 has not
+been declared.
 
 ## Targets and results
 
-Measured on run 08, the signed-off layout, unless the row says otherwise.
+Measured on run 10 (flow of commit 415b775, layout built in a clone of c65a2e9 with the same change; figures recorded in `runs/signoff.csv`), unless the row says otherwise.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 08 | c7516a8 |
-| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | c7516a8 |
-| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 08 | c7516a8 |
+| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 10 | 415b775 |
+| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | 415b775 |
+| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 10 | 415b775 |
 | OFFSETS | 1 to 3 | 3 built; 1 and 2 pass the bench | `make offsets` | b62e358 |
-| placed cells | about 30,000 | 23,805 synthesized; 29,543 at first placement; 32,869 placed at run 08 with 4,611 ties, taps, tree and repair | `signoff` size, runs/01, runs/08 | 60706b5, c7516a8 |
-| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um | RTL freeze; `signoff` figure die_area_um2, run 08 | 23bd8aa, c7516a8 |
-| utilization as specified | 46% | 45.83% (52.09% with every cell but fill) | `make final-scripts`, run 08 | c7516a8 |
-| setup, every mode and corner | >= 0 | +0.1555 ns (func slow); TNS 0 | `signoff`, run 08 | c7516a8 |
-| hold, every mode and corner | >= 0 | +0.0245 ns (fast), +0.0626 (typ), +0.1083 (slow); TNS 0 | `signoff`, run 08 | c7516a8 |
-| transition, every pin | 0.64 ns (SDC) | run 08: 1,720 pins over at slow, 100 at typical; run 09: 959 / 395 / 198 at slow / typical / fast before its ECO | `signoff` electrical, runs 08 and 09 | 7f8d41b, f473d84 |
-| capacitance, fanout | Liberty | 0 over | `signoff` electrical, run 08 | c7516a8 |
-| global-route overflow | 0 | 0 | run 08 flow | c7516a8 |
-| static IR drop | 3% per rail | 0.12% VDD, 0.12% VSS at 64.4 mW | `signoff` ir, run 08 | c7516a8 |
-| LVS | clean | pass (11 of 11) | `signoff` lvs, run 08 | c7516a8 |
-| DRC (main and extra rules) | clean | 0 markers (8,958 s); density not checked by `signoff` | `signoff` drc, run 08 | c7516a8 |
-| pix_clk register skew (own check) | 0.35 ns | 0.338 ns at slow, 0.210 at fast | `make final-scripts`, run 08 | c7516a8 |
-| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.452 to 0.572 ns at slow | `make final-scripts`, run 08 | c7516a8 |
-| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated | `make final-scripts`, run 08 | c7516a8 |
-| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 08 | c7516a8 |
-| views against flat timing (own check) | 35 ps | +28.1 ps slow, -25.2 typical, +21.9 fast | `make views-check`, run 08 layout | 65372e0 |
+| placed cells | about 30,000 | 23,805 synthesized; 29,543 at first placement (run 01); 34,111 placed at run 10 with ties, taps, tree and repair | `signoff` size and placement, run 10 | 415b775 |
+| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um | `signoff` goals, run 10 | 415b775 |
+| utilization as specified | 46% | 45.87% (53.03% with every cell but fill) | `make final-scripts`, run 10 | 415b775 |
+| setup, every mode and corner | >= 0 | +0.2601 ns (func slow), +1.4461 (typ), +1.9424 (fast); shift +4.3586; TNS 0 | `signoff`, run 10 | 415b775 |
+| hold, every mode and corner | >= 0 | +0.0462 ns (shift fast), +0.0498 (func fast), +0.0800 (typ), +0.1494 (slow); TNS 0 | `signoff`, run 10 | 415b775 |
+| transition, every pin | 0.64 ns (SDC) | 0 over (electrical 19 of 19); run 08 had 1,720 over at slow | `signoff` electrical, run 10 | 415b775 |
+| capacitance, fanout | Liberty | 0 over | `signoff` electrical, run 10 | 415b775 |
+| global-route overflow | 0 | 0 | run 10 flow | 415b775 |
+| static IR drop | 3% per rail | 0.12% (1.40 mV) at 65.1 mW | `signoff` ir, run 10 | 415b775 |
+| LVS | clean | pass (11 of 11) | `signoff` lvs, run 10 | 415b775 |
+| DRC (main and extra rules) | clean | not run on run 10; run 08: 0 markers (8,958 s), density not checked | `signoff` drc, run 08 | c7516a8 |
+| pix_clk register skew (own check) | 0.35 ns | 0.376 ns at slow (fails), 0.212 at fast | `make final-scripts`, run 10 | 415b775 |
+| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.443 to 0.586 ns at slow | `make final-scripts`, run 10 | 415b775 |
+| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated | `make final-scripts`, run 10 | 415b775 |
+| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 10 | 415b775 |
+| views against flat timing (own check) | 35 ps | 95 ps at slow, 80 typical, 60 fast on the pix_clk ports (fails); run 08: 28 ps | `make views-check`, run 10 | 415b775 |
 
 The placed-cell estimate of the statement of work is about 30,000. The
 specification's size check has a ceiling of 60,000 cells (`cells`), twice
@@ -70,9 +66,8 @@ script; `signoff`'s clocks check also holds the registers' clock pins to
 `make views` builds the views for chip integration into `build/views` from
 the ECO's final database, and `make signoff` builds and checks them. The LEF
 abstract and the Liberty models are committed under `views/` as generated
-files, at present from run 08's layout; every full sign-off run compares
-them with the ones just built. To build the views of run 08, point
-`VIEWS_RESULTS` at that run's `eco` results folder.
+files, at present from run 10's layout; every full sign-off run compares
+them with the ones just built.
 
 | view | built file | committed |
 |---|---|---|
@@ -141,33 +136,31 @@ The design has one level, so there is no flat-timing script.
 
 ## Open items and known weaknesses
 
-- This commit's flow has no closed layout. Run 09 missed setup (-0.706 ns
-  before its ECO, -0.449 after one round of 75 minutes), slew (959 pins
-  over at slow) and clock-pin slew (2 pins at 171 ps at typical), and was
-  stopped in its ECO. Its cause, the fan-out pass by gain, is removed; run
-  09a of the new flow reached global route at +0.083 ns with the wire length
-  of run 08. Routing, the ECO and a full sign-off run of it are the next
-  work. If the hub-to-bank select paths cannot reach run 08's +0.155 ns
-  there, a select register for each bank is the planned change.
-- The committed views are those of run 08. Every full sign-off run compares
-  them with the views of its own layout, so `rebuilt` stays pending until a
-  layout of this flow is closed.
-- Release 1.0 needs a `make signoff` from a clean checkout that ends in
-  SIGNOFF PASS with the record compared, and `signoff run --release` on the
-  same build; neither has been run.
-- The clock nets are routed without the tree's non-default rules, since hold
-  repair at global route stopped with GRT-0183 on a clock-gate root that
-  kept its rule.
-- The Liberty models carry no derate and agree with flat timing within
-  35 ps; hold through the model on the `pix_clk` outputs can read up to
-  28 ps better than flat. There is no model of the shift mode, and the LEF
-  has no antenna data.
+- Run 10 is not signed off: `signoff`'s DRC was not run on it (about 2.5
+  hours with the extra rules), nor `signoff run --release`, nor a
+  `make signoff` from a clean checkout. A `make eco` at this commit rebuilds
+  from placement repair onward, because run 10 was built in a clone whose
+  flow files differed by an unused hook; it should give the same layout,
+  which was not checked. Release 1.0 needs all of these.
+- The pix_clk registers spread 0.376 ns at slow on run 10 (own limit
+  0.35 ns, run 08 0.338), since the clock nets are routed without the
+  tree's non-default rules: hold repair at global route stopped with
+  GRT-0183 on a clock-gate root that kept its rule.
+- The Liberty models differ from flat timing by up to 95 ps at the pix_clk
+  ports on run 10 (tolerance 35 ps), setup one way and hold the other,
+  because the model drives the clock port net with an ideal ramp. Hold
+  through the model on the pix_clk outputs reads up to that much better
+  than flat. The models carry no derate, there is no model of the shift
+  mode, and the LEF has no antenna data.
+- Run 09, with a fan-out pass by gain before placement repair, lengthened
+  the wires by half and missed setup by 0.706 ns; the pass was removed
+  (runs/09).
 - Metal and active density are not checked by `signoff`'s DRC, and the macro
   carries no fill. `make density` measures 8 of 9 layers outside the kit's
-  global rules (Metal2 11.8%, Metal4 10.2% against 35 to 60%, TopMetal2
-  empty); fill is left to the chip (integration notes).
-- Worst hold on run 08 is +0.0245 ns at the fast corner (bank write data
-  into its SRAM); the ECO's hold margin is 0.05 ns against its own
+  global rules on run 10 (Metal2 11.9%, Metal4 10.2% against 35 to 60%,
+  TopMetal2 empty); fill is left to the chip (integration notes).
+- Worst hold on run 10 is +0.0462 ns (shift, fast corner, scan input into a
+  bank register); the ECO's hold margin is 0.05 ns against its own
   extraction.
 - The read data registers are not guided to their SRAM pins; in run 05 one
   was placed 350 um away. Timing closes with the early SRAM clock.
@@ -186,8 +179,9 @@ The design has one level, so there is no flat-timing script.
   project's shift simulation (`make scan-sim`), which does not check capture,
   and no test patterns exist.
 - Crosstalk, electromigration and dynamic IR drop were not analysed.
-- An ECO round took 7 to 22 minutes at run 08 and 75 minutes at run 09
-  (330 nets rerouted), most of it in detailed routing and extraction.
+- An ECO round took 7 to 22 minutes at run 08, 75 at run 09 (330 nets
+  rerouted) and 17 to 33 at run 10, most of it in detailed routing and
+  extraction.
 - The count of 384 nets over the limit on run 08 comes from mapping
   `signoff`'s 1,720 pins to nets in a session of OpenSTA that is not part
   of the project's scripts.
