@@ -1,5 +1,6 @@
 # Timing ECO of the routed database against extracted parasitics at the slow, typical and fast corners
 source $::env(FLOW_DIR)/eco_setup.tcl
+source $::env(FLOW_DIR)/eco_balance.tcl
 
 ::eco_read_design $::env(ECO_SOURCE)/6_final.odb
 set block [ord::get_db_block]
@@ -131,7 +132,8 @@ read_sdc $::env(ECO_SDC)
 # Repair rounds
 #
 # A round repairs, legalizes only new and resized cells, routes and measures. Rounds stop once
-# everything passes or when a round gains nothing.
+# everything passes or when a round gains nothing. The first round also makes the clock edits of
+# eco_balance.tcl, ahead of its repairs, and runs whether or not round 0 passes.
 set changes [open $::env(REPORTS_DIR)/6_eco_changes.rpt w]
 set figures [::eco_figures]
 set start [clock seconds]
@@ -139,11 +141,16 @@ puts "eco: round 0, [::eco_summary $figures]"
 puts $changes "round 0: [::eco_summary $figures]"
 set round 0
 set stopped ""
-while {![::eco_clean $figures] && $round < $::env(ECO_ROUNDS)} {
+set balance 1
+while {(![::eco_clean $figures] || $balance) && $round < $::env(ECO_ROUNDS)} {
   incr round
   set round_start [clock seconds]
   set snapshot [::eco_snapshot $block]
   global_route -start_incremental
+  if {$balance} {
+    ::eco_balance_clocks
+    set balance 0
+  }
 
   # Margins cover the estimates of changed nets, which read up to half the routed capacitance on long nets.
   repair_design -slew_margin 20 -cap_margin 20 -verbose
