@@ -132,8 +132,9 @@ read_sdc $::env(ECO_SDC)
 # Repair rounds
 #
 # A round repairs, legalizes only new and resized cells, routes and measures. Rounds stop once
-# everything passes or when a round gains nothing. The first round also makes the clock edits of
-# eco_balance.tcl, ahead of its repairs, and runs whether or not round 0 passes.
+# everything passes or when a round gains nothing. The clock edits of eco_balance.tcl go ahead of the
+# repairs: the port buffer in the first round, and in every round a buffer for each register that the
+# last measurement found clocked over ECO_CLOCK_SPREAD ahead of the latest. Rounds go on while any is.
 set changes [open $::env(REPORTS_DIR)/6_eco_changes.rpt w]
 set figures [::eco_figures]
 set start [clock seconds]
@@ -141,16 +142,19 @@ puts "eco: round 0, [::eco_summary $figures]"
 puts $changes "round 0: [::eco_summary $figures]"
 set round 0
 set stopped ""
-set balance 1
-while {(![::eco_clean $figures] || $balance) && $round < $::env(ECO_ROUNDS)} {
+set port_buffer 1
+set early [::eco_early_registers pix_clk $::env(ECO_CLOCK_SPREAD)]
+while {(![::eco_clean $figures] || $port_buffer || [llength $early]) && $round < $::env(ECO_ROUNDS)} {
   incr round
   set round_start [clock seconds]
   set snapshot [::eco_snapshot $block]
   global_route -start_incremental
-  if {$balance} {
-    ::eco_balance_clocks
-    set balance 0
+  if {$port_buffer} {
+    ::eco_port_buffer pix_clk $::env(ECO_PORT_BUFFER)
+    set port_buffer 0
   }
+  ::eco_delay_registers $early $::env(ECO_BALANCE_BUFFER)
+  set balanced [llength $early]
 
   # Margins cover the estimates of changed nets, which read up to half the routed capacitance on long nets.
   repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -204,6 +208,7 @@ while {(![::eco_clean $figures] || $balance) && $round < $::env(ECO_ROUNDS)} {
   ::eco_measure eco_$round
   set previous $figures
   set figures [::eco_figures]
+  set early [::eco_early_registers pix_clk $::env(ECO_CLOCK_SPREAD)]
   set added [llength [lmap {name change} $edited {expr {[lindex $change 0] eq "new" ? $name : [continue]}}]]
   set resized [expr {[dict size $edited] - $added}]
   set summary [format "round %d: %s, %d cells added, %d resized, %d nets rerouted, %d DRC markers, %d antenna nets, %d s" \
@@ -225,7 +230,7 @@ while {(![::eco_clean $figures] || $balance) && $round < $::env(ECO_ROUNDS)} {
   foreach check {slew capacitance fanout} {
     incr fewer [expr {[dict get $previous $check] - [dict get $figures $check]}]
   }
-  if {$gain <= 0.0 && $fewer <= 0 && ![::eco_clean $figures]} {
+  if {$gain <= 0.0 && $fewer <= 0 && !$balanced && ![::eco_clean $figures]} {
     set stopped "round $round gained nothing"
     break
   }
@@ -233,6 +238,9 @@ while {(![::eco_clean $figures] || $balance) && $round < $::env(ECO_ROUNDS)} {
 if {$stopped ne ""} {
   puts "eco: stopped, $stopped"
   puts $changes "stopped: $stopped"
+}
+if {[llength $early]} {
+  puts "eco: [expr {[llength $early] / 2}] pix_clk registers still clocked over $::env(ECO_CLOCK_SPREAD) ns ahead of the latest"
 }
 puts "eco: [expr {[::eco_clean $figures] ? "clean" : "not clean"}] after $round rounds, [expr {[clock seconds] - $start}] s"
 close $changes

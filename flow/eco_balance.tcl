@@ -28,10 +28,28 @@ proc ::eco_register_arrivals {clock} {
     if {![dict exists $found $clock slow]} {
       continue
     }
-    lappend arrivals [list [sta::get_full_name $pin] [expr {[dict get $found $clock slow] * 1e9}] \
+    lappend arrivals [list $pin [expr {[dict get $found $clock slow] * 1e9}] \
       [expr {[dict get $found $clock fast] * 1e9}]]
   }
   return [lsort -real -index 1 $arrivals]
+}
+
+# Registers clocked more than the spread ahead of the latest one, as {pin slow} pairs
+proc ::eco_early_registers {clock spread} {
+  set arrivals [::eco_register_arrivals $clock]
+  set latest [lindex $arrivals end 1]
+  set floor [expr {$latest - $spread}]
+  set early {}
+  foreach entry $arrivals {
+    lassign $entry pin slow
+    if {$slow >= $floor} {
+      break
+    }
+    lappend early $pin $slow
+  }
+  puts [format "eco: %s registers from %.3f to %.3f ns (slow), spread %.3f, %d before %.3f" $clock \
+    [lindex $arrivals 0 1] $latest [expr {$latest - [lindex $arrivals 0 1]}] [expr {[llength $early] / 2}] $floor]
+  return $early
 }
 
 proc ::eco_port_buffer {port master} {
@@ -49,39 +67,17 @@ proc ::eco_port_buffer {port master} {
   puts "eco: $master ${port}_port_buffer at ([format %.1f $x], [format %.1f $y]) now drives [join $loads {, }]"
 }
 
-proc ::eco_balance_registers {clock spread master} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set arrivals [::eco_register_arrivals $clock]
-  set latest [lindex $arrivals end 1]
-  set floor [expr {$latest - $spread}]
-  puts [format "eco: %s registers from %.3f to %.3f ns (slow), spread %.3f; buffers for those before %.3f" \
-    $clock [lindex $arrivals 0 1] $latest [expr {$latest - [lindex $arrivals 0 1]}] $floor]
-  set count 0
-  set moved {}
-  foreach entry $arrivals {
-    lassign $entry name slow fast
-    if {$slow >= $floor} {
-      break
-    }
-    set inst [$block findInst [file dirname $name]]
-    lassign [$inst getLocation] x y
-    insert_buffer -load_pins [get_pins $name] -buffer_cell $master \
+# A buffer beside each early register on its clock pin
+proc ::eco_delay_registers {early master} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach {pin slow} $early {
+    set name [sta::get_full_name $pin]
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -load_pins [list $pin] -buffer_cell $master \
       -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-      -buffer_name clock_balance_$count -net_name clock_balance_$count
-    lappend moved $name $slow
-    incr count
+      -buffer_name clock_balance_$::eco_balanced -net_name clock_balance_$::eco_balanced
+    incr ::eco_balanced
+    puts [format "eco: %s on the clock pin of %s, which the tree clocked at %.3f ns (slow)" $master $name $slow]
   }
-  set now [dict create {*}[concat {*}[lmap entry [::eco_register_arrivals $clock] {lrange $entry 0 1}]]]
-  foreach {name slow} $moved {
-    puts [format "eco: %s %s %.3f -> %.3f ns (slow, placement estimates)" $master $name $slow [dict get $now $name]]
-  }
-  set values [dict values $now]
-  puts [format "eco: %s registers now from %.3f to %.3f ns (slow, placement estimates)" $clock \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-
-proc ::eco_balance_clocks {} {
-  ::eco_port_buffer pix_clk $::env(ECO_PORT_BUFFER)
-  ::eco_balance_registers pix_clk $::env(ECO_CLOCK_SPREAD) $::env(ECO_BALANCE_BUFFER)
-}
+set ::eco_balanced 0
