@@ -7,12 +7,11 @@
 # insertion read 95 ps (slow) off flat timing. A buffer beside the pin takes the wire, so that the
 # port sees one input pin and a few microns of wire.
 #
-# Register balance. After the non-default rules came off the clock nets, a few registers hung near
-# the SRAM clock taps are clocked well ahead of the rest: on run 10's layout u_bank1/write_q at
-# 2.025 ns (slow) against the latest register at 2.401, 0.376 ns of spread, while the next earliest
-# register sat at 2.137. Each register more than ECO_CLOCK_SPREAD ns ahead of the latest gets a
-# buffer of its own on its clock pin, beside it. The repairs of the same round then see the moved
-# edges: hold into the delayed register and setup out of it.
+# Register balance. A few registers are clocked well ahead of the rest: on run 10's layout
+# u_bank1/write_q at 2.025 ns (slow) against the latest register at 2.401, 0.376 ns of spread, while
+# the next earliest register sat at 2.137. Each register more than ECO_CLOCK_SPREAD ns ahead of the
+# latest gets a buffer of its own beside it on its clock pin. The repairs of the same
+# round then see the moved edges: hold into the register and setup out of it.
 
 source $::env(FLOW_DIR)/clock_arrival.tcl
 
@@ -68,6 +67,13 @@ proc ::eco_port_buffer {port master} {
 }
 
 # A buffer beside each early register on its clock pin
+#
+# On run 10's base the three early registers hung straight on level-3 trunk nets, one leaf buffer
+# ahead of their neighbours, up to 400 um from the trunk buffer. The buffer's input takes over that
+# wire, so its gate must be no smaller than the register's clock pin (0.242 um2 on sg13g2_sdfrbpq_1):
+# with sg13g2_buf_1 (0.181 um2) the antenna repair hung four diodes on a trunk net and put its
+# buffer over the fanout limit (11 of 8). sg13g2_buf_4 has 0.315 um2. A register that is still early
+# at the next measurement gets a second buffer on the short net behind the first.
 proc ::eco_delay_registers {early master} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   foreach {pin slow} $early {
