@@ -18,10 +18,11 @@ SRAMS = ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
 # Slack of a port through the model against flat timing
 # Both runs leave out the 5% derate of sign-off, which write_timing_model drops from the model's arcs.
 # The model is written with each input's slew but not its driver, so the port net inside the block
-# is driven by an ideal ramp there and through the driver's resistance flat. On pix_clk, whose port
-# net runs 1.1 mm to the first tree buffer, that moves the registers' clock by up to 28 ps (slow),
-# and every pix_clk port carries the offset, with opposite signs for setup and hold. The tolerance
-# takes that and a few picoseconds of delay calculation at the pins.
+# is driven by an ideal ramp there and through the driver's resistance flat. A long port net therefore
+# moves every arc of its clock, with opposite signs for setup and hold: on run 10, whose pix_clk port
+# ran 1.1 mm of wire to the tree's root, by 95 ps at slow. The ECO now buffers pix_clk beside its pin.
+# The tolerance takes the rest of the port nets' resistance and a few picoseconds of delay
+# calculation at the pins.
 TOLERANCE_NS = 0.035
 # Ports bounded by set_max_delay -ignore_clock_latency are held in the model against its clock pin,
 # so their slack there exceeds the flat one by a clock insertion, which must lie within the model's

@@ -10,16 +10,14 @@ about 30,000 placed cells.
 
 ![layout](runs/layout.png)
 
-**Status: not signed off.** Run 10, the layout of this commit's flow
-(runs/10_limit_stock_repair.rst), passed 29 checks of `signoff run
-signoff/disparity_estimator.toml` with every check but DRC
-(SIGNOFF PARTIAL; DRC not run), among them slack, electrical with the
-0.64 ns transition limit of both modes' SDCs, LVS, the outline goal and the
-rebuilt views. Two of the project's own checks miss on it (clock skew and
-the views against flat timing), and stand in `signoff/pending`. The last
-layout signed off in full is run 08 (commit c7516a8, SIGNOFF PASS, before
-the transition limit, which it misses on 1,720 pins). Release 1.0 has not
-been declared.
+**Status: not signed off.** Run 11 (runs/11_clock_balance.rst) is run 10's
+layout with an ECO that buffers the `pix_clk` port at its pin and balances
+three early registers. It passed 29 checks of `signoff run
+signoff/disparity_estimator.toml` with every check but DRC (SIGNOFF PARTIAL;
+DRC not run), and every project check, clock skew and the views against flat
+timing included. The last layout signed off in full is run 08 (commit
+c7516a8, SIGNOFF PASS, before the transition limit, which it misses on 1,720
+pins). Release 1.0 has not been declared.
 
 ## Targets and results
 
