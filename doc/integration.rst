@@ -6,8 +6,7 @@ placed between the frame-memory reader (south edge) and the view renderer
 (north edge), with APB, clocks, resets and test on the west edge. This page is
 for the chip team. It tells how to place, connect, time and test the block
 from its views, without reading the flow. Its figures are those of the
-layout of run 10 (flow of commit 415b775) and its views. Run 10 is
-not signed off yet (its DRC has not been run). The port list and the register map
+layout of run 11 (flow of commit ad3dac2) and its views. The port list and the register map
 are in the interface specification.
 
 Views
@@ -108,14 +107,14 @@ and the reset inputs flat, with ``disparity_estimator.v``, the SPEF and the
 ``make views-check`` times the block as one cell from each Liberty file,
 under the ``func`` port budgets, and compares every port's worst setup and
 hold slack with flat timing of the routed block at the same corner. It
-allows 35 ps, and fails on run 10. The ``apb_pclk`` ports agree within
-5 ps, but every ``pix_clk`` port is off by the same amount, setup one way
-and hold the other: 95 ps at slow, 80 ps at typical and 60 ps at fast (on
-run 08, 28 ps). The model drives the block's clock net, 1.1 mm of wire to
-its first tree buffer, with an ideal ramp, and flat timing drives it
-through the boundary buffer, so the offset follows that net's load. Until
-this is mended, time the ``pix_clk`` ports flat, or take 0.1 ns off the
-model's hold slack on them.
+allows 35 ps. On run 11 the worst difference is 5.2 ps at slow, 4.4 ps at
+typical and 5.0 ps at fast, and the ``pix_clk`` ports agree within 1 ps.
+The clock ports drive little wire inside the block: ``pix_clk`` one
+``sg13g2_buf_16`` 43 um from its pin (0.026 pF in the model), ``apb_pclk``
+two, the farther 220 um from its pin (0.077 pF at slow), so the chip's
+driver sees about the model's pin capacitance. On run 10, before the ECO put the buffer
+at the ``pix_clk`` pin, the port drove 1.1 mm of wire and the model was
+95 ps off flat timing there.
 
 Clocks
 ------
@@ -138,39 +137,39 @@ the block's clock pins by the insertion below, read from the Liberty models
      - register arrivals, mean (ns)
    * - ``pix_clk``
      - slow
-     - 1.533 / 2.202
-     - 2.270
+     - 1.549 / 2.221
+     - 2.094
    * - ``pix_clk``
      - typical
-     - 1.002 / 1.422
+     - 1.014 / 1.436
      -
    * - ``pix_clk``
      - fast
-     - 0.699 / 0.986
-     - 1.047
+     - 0.707 / 0.994
+     - 0.989
    * - ``apb_pclk``
      - slow
-     - 1.025 / 1.106
-     - 1.177
+     - 1.027 / 1.106
+     - 1.176
    * - ``apb_pclk``
      - typical
-     - 0.656 / 0.712
+     - 0.657 / 0.711
      -
    * - ``apb_pclk``
      - fast
-     - 0.443 / 0.485
-     - 0.521
+     - 0.444 / 0.485
+     - 0.519
 
 The models' minimum includes the clock pins of the SRAMs and of the clock
 gates, which the tree reaches before the registers. The register mean is the arrival that the
 port budgets count from, measured by ``make clock-skew`` on the final layout
 at the slow and fast corners (4,357 ``pix_clk`` and 420 ``apb_pclk``
-registers, spread 0.376 ns and 0.081 ns at slow).
+registers, spread 0.269 ns and 0.080 ns at slow).
 
 The SRAMs are clocked ahead of their registers on purpose, so that their
 read data has more of the cycle. Their clock pins see the edge
-0.443 to 0.586 ns before the registers that they feed at the slow corner,
-and 0.191 to 0.250 ns before at the fast corner.
+0.451 to 0.586 ns before the registers that they feed at the slow corner,
+and 0.197 to 0.250 ns before at the fast corner.
 This is inside the block and needs nothing from the chip, but a top that
 times the block flat will see it.
 

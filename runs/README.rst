@@ -136,5 +136,23 @@ standard-cell area placed in the core.
      - 0
      - not run (0 router markers)
      - 623,127 (cells)
+   * - 11a clock balance, ``sg13g2_buf_1``
+     - cd61aac
+     - ``eco/6_final``, ECO's own timing; not clean (a clock net at fan-out 11 of 8)
+     - +0.258
+     - 0
+     - +0.058
+     - 0
+     -
+     -
+   * - 11 clock balance by ECO (port buffer, three registers)
+     - ad3dac2
+     - ``eco/6_final``, ``signoff run`` of every check but DRC
+     - +0.2619
+     - 0
+     - +0.0581 (shift fast +0.0551)
+     - 0
+     - not run in run 11's record
+     - 622,778 (cells)
 
 Each run has a record beside this table.

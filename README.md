@@ -21,30 +21,30 @@ pins). Release 1.0 has not been declared.
 
 ## Targets and results
 
-Measured on run 10 (flow of commit 415b775, layout built in a clone of c65a2e9 with the same change; figures recorded in `runs/signoff.csv`), unless the row says otherwise.
+Measured on run 11 (flow and ECO of commit ad3dac2; figures recorded in `runs/signoff.csv` at commit 6150182), unless the row says otherwise.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 10 | 415b775 |
-| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | 415b775 |
-| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 10 | 415b775 |
+| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 11 | 6150182 |
+| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | 6150182 |
+| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 11 | 6150182 |
 | OFFSETS | 1 to 3 | 3 built; 1 and 2 pass the bench | `make offsets` | b62e358 |
-| placed cells | about 30,000 | 23,805 synthesized; 29,543 at first placement (run 01); 34,111 placed at run 10 with ties, taps, tree and repair | `signoff` size and placement, run 10 | 415b775 |
-| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um | `signoff` goals, run 10 | 415b775 |
-| utilization as specified | 46% | 45.87% (53.03% with every cell but fill) | `make final-scripts`, run 10 | 415b775 |
-| setup, every mode and corner | >= 0 | +0.2601 ns (func slow), +1.4461 (typ), +1.9424 (fast); shift +4.3586; TNS 0 | `signoff`, run 10 | 415b775 |
-| hold, every mode and corner | >= 0 | +0.0462 ns (shift fast), +0.0498 (func fast), +0.0800 (typ), +0.1494 (slow); TNS 0 | `signoff`, run 10 | 415b775 |
-| transition, every pin | 0.64 ns (SDC) | 0 over (electrical 19 of 19); run 08 had 1,720 over at slow | `signoff` electrical, run 10 | 415b775 |
-| capacitance, fanout | Liberty | 0 over | `signoff` electrical, run 10 | 415b775 |
-| global-route overflow | 0 | 0 | run 10 flow | 415b775 |
-| static IR drop | 3% per rail | 0.12% (1.40 mV) at 65.1 mW | `signoff` ir, run 10 | 415b775 |
-| LVS | clean | pass (11 of 11) | `signoff` lvs, run 10 | 415b775 |
-| DRC (main and extra rules) | clean | not run on run 10; run 08: 0 markers (8,958 s), density not checked | `signoff` drc, run 08 | c7516a8 |
-| pix_clk register skew (own check) | 0.35 ns | 0.376 ns at slow (fails), 0.212 at fast | `make final-scripts`, run 10 | 415b775 |
-| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.443 to 0.586 ns at slow | `make final-scripts`, run 10 | 415b775 |
-| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated | `make final-scripts`, run 10 | 415b775 |
-| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 10 | 415b775 |
-| views against flat timing (own check) | 35 ps | 95 ps at slow, 80 typical, 60 fast on the pix_clk ports (fails); run 08: 28 ps | `make views-check`, run 10 | 415b775 |
+| placed cells | about 30,000 | 23,805 synthesized; 29,543 at first placement (run 01); 34,084 placed at run 11 with ties, taps, tree and repair | `signoff` size and placement, run 11 | 6150182 |
+| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um | `signoff` goals, run 11 | 6150182 |
+| utilization as specified | 46% | 45.87% (53.01% with every cell but fill) | `make final-scripts`, run 11 | 6150182 |
+| setup, every mode and corner | >= 0 | +0.2619 ns (func slow), +1.4756 (typ), +1.9571 (fast); shift +4.3687; TNS 0 | `signoff`, run 11 | 6150182 |
+| hold, every mode and corner | >= 0 | +0.0551 ns (shift fast), +0.0581 (func fast), +0.1138 (typ), +0.1927 (slow); TNS 0 | `signoff`, run 11 | 6150182 |
+| transition, every pin | 0.64 ns (SDC) | 0 over (electrical 19 of 19), worst 0.6304 ns; run 08 had 1,720 over at slow | `signoff` electrical, run 11 | 6150182 |
+| capacitance, fanout | Liberty | 0 over | `signoff` electrical, run 11 | 6150182 |
+| global-route overflow | 0 | 0 | run 11 flow (base as run 10) | ad3dac2 |
+| static IR drop | 3% per rail | 0.12% (1.40 mV) at 65.2 mW | `signoff` ir, run 11 | 6150182 |
+| LVS | clean | pass (11 of 11) | `signoff` lvs, run 11 | 6150182 |
+| DRC (main and extra rules) | clean | not run on run 11 yet; run 08: 0 markers (8,958 s), density not checked | `signoff` drc, run 08 | c7516a8 |
+| pix_clk register skew (own check) | 0.35 ns | 0.269 ns at slow, 0.127 at fast | `make final-scripts`, run 11 | 6150182 |
+| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.451 to 0.586 ns at slow | `make final-scripts`, run 11 | 6150182 |
+| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated | `make final-scripts`, run 11 | 6150182 |
+| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 11 | 6150182 |
+| views against flat timing (own check) | 35 ps | 5.2 ps at slow, 4.4 typical, 5.0 fast (run 10: 95 ps) | `make views-check`, run 11 | 6150182 |
 
 The placed-cell estimate of the statement of work is about 30,000. The
 specification's size check has a ceiling of 60,000 cells (`cells`), twice
@@ -64,7 +64,7 @@ script; `signoff`'s clocks check also holds the registers' clock pins to
 `make views` builds the views for chip integration into `build/views` from
 the ECO's final database, and `make signoff` builds and checks them. The LEF
 abstract and the Liberty models are committed under `views/` as generated
-files, at present from run 10's layout; every full sign-off run compares
+files, at present from run 11's layout; every full sign-off run compares
 them with the ones just built.
 
 | view | built file | committed |
@@ -134,22 +134,21 @@ The design has one level, so there is no flat-timing script.
 
 ## Open items and known weaknesses
 
-- Run 10 is not signed off: `signoff`'s DRC was not run on it (about 2.5
-  hours with the extra rules), nor `signoff run --release`, nor a
-  `make signoff` from a clean checkout. A `make eco` at this commit rebuilds
-  from placement repair onward, because run 10 was built in a clone whose
-  flow files differed by an unused hook; it should give the same layout,
-  which was not checked. Release 1.0 needs all of these.
-- The pix_clk registers spread 0.376 ns at slow on run 10 (own limit
-  0.35 ns, run 08 0.338), since the clock nets are routed without the
-  tree's non-default rules: hold repair at global route stopped with
-  GRT-0183 on a clock-gate root that kept its rule.
-- The Liberty models differ from flat timing by up to 95 ps at the pix_clk
-  ports on run 10 (tolerance 35 ps), setup one way and hold the other,
-  because the model drives the clock port net with an ideal ramp. Hold
-  through the model on the pix_clk outputs reads up to that much better
-  than flat. The models carry no derate, there is no model of the shift
-  mode, and the LEF has no antenna data.
+- Run 11 is not signed off: `signoff`'s DRC has not been run on it in
+  this record (about 2.5 hours with the extra rules), nor
+  `signoff run --release`. Release 1.0 needs a `make signoff` from a clean
+  checkout that passes, DRC included, and `signoff run --release` on the
+  same build.
+- The clock tree builder hung three `pix_clk` registers on level-3 trunk
+  nets, one leaf buffer ahead of the rest (0.396 ns of spread in the ECO's
+  extraction). The ECO delays each with a buffer of its own and buffers the
+  `pix_clk` port at its pin (runs/11). The balance is judged at the slow
+  corner only, and against the check's own limit of 0.35 ns, which is not a
+  specification's target. The clock nets are routed without the tree's
+  non-default rules: hold repair at global route stopped with GRT-0183 on
+  a clock-gate root that kept its rule.
+- The Liberty models carry no derate, there is no model of the shift mode,
+  and the LEF has no antenna data.
 - Run 09, with a fan-out pass by gain before placement repair, lengthened
   the wires by half and missed setup by 0.706 ns; the pass was removed
   (runs/09).
@@ -157,7 +156,7 @@ The design has one level, so there is no flat-timing script.
   carries no fill. `make density` measures 8 of 9 layers outside the kit's
   global rules on run 10 (Metal2 11.9%, Metal4 10.2% against 35 to 60%,
   TopMetal2 empty); fill is left to the chip (integration notes).
-- Worst hold on run 10 is +0.0462 ns (shift, fast corner, scan input into a
+- Worst hold on run 11 is +0.0551 ns (shift, fast corner, scan input into a
   bank register); the ECO's hold margin is 0.05 ns against its own
   extraction.
 - The read data registers are not guided to their SRAM pins; in run 05 one
@@ -178,8 +177,8 @@ The design has one level, so there is no flat-timing script.
   and no test patterns exist.
 - Crosstalk, electromigration and dynamic IR drop were not analysed.
 - An ECO round took 7 to 22 minutes at run 08, 75 at run 09 (330 nets
-  rerouted) and 17 to 33 at run 10, most of it in detailed routing and
-  extraction.
+  rerouted), 17 to 33 at run 10 and 23 at run 11 (one round), most of it
+  in detailed routing and extraction.
 - The count of 384 nets over the limit on run 08 comes from mapping
   `signoff`'s 1,720 pins to nets in a session of OpenSTA that is not part
   of the project's scripts.
