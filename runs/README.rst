@@ -154,5 +154,14 @@ standard-cell area placed in the core.
      - 0
      - not run in run 11's record
      - 622,778 (cells)
+   * - 12 release runs of run 11's flow, from empty build folders
+     - 6150182
+     - full ``make signoff`` (build B) and ``signoff run --release`` (builds A and B), SIGNOFF PASS
+     - +0.2619
+     - 0
+     - +0.0581 (shift fast +0.0551)
+     - 0
+     - 0 markers (main and extra rules)
+     - 622,778 (cells)
 
 Each run has a record beside this table.

@@ -10,14 +10,15 @@ about 30,000 placed cells.
 
 ![layout](runs/layout.png)
 
-**Status: not signed off.** Run 11 (runs/11_clock_balance.rst) is run 10's
-layout with an ECO that buffers the `pix_clk` port at its pin and balances
-three early registers. It passed 29 checks of `signoff run
-signoff/disparity_estimator.toml` with every check but DRC (SIGNOFF PARTIAL;
-DRC not run), and every project check, clock skew and the views against flat
-timing included. The last layout signed off in full is run 08 (commit
-c7516a8, SIGNOFF PASS, before the transition limit, which it misses on 1,720
-pins). Release 1.0 has not been declared.
+**Status: SIGNOFF PASS at commit 6150182; release 1.0 not declared yet.**
+`make signoff` of commit 6150182 (runs/12_release.rst, build B) ended in
+SIGNOFF PASS: 31 checks passed, DRC clean with the kit's extra rules, the
+record compared with `runs/signoff.csv` (22 of 22), and every project check
+passed, the views' check among them. `signoff run --release` passed on that
+build and on build A, a clean checkout of 6150182 with an empty build
+folder. Build B began at an earlier commit and was moved forward with only
+unchanged inputs behind it; release 1.0 waits for build A's own
+`make signoff`, whose DRC was still running at this commit.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ Measured on run 11 (flow and ECO of commit ad3dac2; figures recorded in `runs/si
 | global-route overflow | 0 | 0 | run 11 flow (base as run 10) | ad3dac2 |
 | static IR drop | 3% per rail | 0.12% (1.40 mV) at 65.2 mW | `signoff` ir, run 11 | 6150182 |
 | LVS | clean | pass (11 of 11) | `signoff` lvs, run 11 | 6150182 |
-| DRC (main and extra rules) | clean | not run on run 11 yet; run 08: 0 markers (8,958 s), density not checked | `signoff` drc, run 08 | c7516a8 |
+| DRC (main and extra rules) | clean | 0 markers, 862 rules (7,986 s); density not checked by `signoff` | `signoff` drc, run 12 build B | 6150182 |
 | pix_clk register skew (own check) | 0.35 ns | 0.269 ns at slow, 0.127 at fast | `make final-scripts`, run 11 | 6150182 |
 | SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.451 to 0.586 ns at slow | `make final-scripts`, run 11 | 6150182 |
 | scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated | `make final-scripts`, run 11 | 6150182 |
@@ -65,7 +66,8 @@ script; `signoff`'s clocks check also holds the registers' clock pins to
 the ECO's final database, and `make signoff` builds and checks them. The LEF
 abstract and the Liberty models are committed under `views/` as generated
 files, at present from run 11's layout; every full sign-off run compares
-them with the ones just built.
+them with the ones just built. From a clean checkout, `make eco views`
+builds them in about an hour and a half on 8 threads.
 
 | view | built file | committed |
 |---|---|---|
@@ -112,8 +114,10 @@ runs `signoff run` in full and the project's checks on the final layout
 (`make final-scripts`: loop, scan shift, four-state reset, utilization and
 clock skew on the netlist written from the ECO's database), and measures
 the GDS's density (`make density`). `make signoff SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv`. A run took about 4 hours on 8 threads at run 08,
-2.5 of them in `signoff`'s DRC with the extra rules.
+renews `runs/signoff.csv`. From an empty build folder it takes about four
+hours on 8 threads: about 55 minutes to the base's GDS, 32 for the ECO,
+2 for the views and 2 hours 13 minutes in `signoff run`, most of it DRC
+with the kit's extra rules (runs/12).
 
 The design has one level, so there is no flat-timing script.
 
@@ -134,11 +138,9 @@ The design has one level, so there is no flat-timing script.
 
 ## Open items and known weaknesses
 
-- Run 11 is not signed off: `signoff`'s DRC has not been run on it in
-  this record (about 2.5 hours with the extra rules), nor
-  `signoff run --release`. Release 1.0 needs a `make signoff` from a clean
-  checkout that passes, DRC included, and `signoff run --release` on the
-  same build.
+- Release 1.0 is not declared at this commit: build A of runs/12 (a clean
+  checkout of 6150182) had not finished its `make signoff`. Build B, which
+  passed, began at an earlier commit.
 - The clock tree builder hung three `pix_clk` registers on level-3 trunk
   nets, one leaf buffer ahead of the rest (0.396 ns of spread in the ECO's
   extraction). The ECO delays each with a buffer of its own and buffers the
@@ -154,7 +156,7 @@ The design has one level, so there is no flat-timing script.
   (runs/09).
 - Metal and active density are not checked by `signoff`'s DRC, and the macro
   carries no fill. `make density` measures 8 of 9 layers outside the kit's
-  global rules on run 10 (Metal2 11.9%, Metal4 10.2% against 35 to 60%,
+  global rules on run 12 (Metal2 11.9%, Metal4 10.2% against 35 to 60%,
   TopMetal2 empty); fill is left to the chip (integration notes).
 - Worst hold on run 11 is +0.0551 ns (shift, fast corner, scan input into a
   bank register); the ECO's hold margin is 0.05 ns against its own
