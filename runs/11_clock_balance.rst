@@ -134,54 +134,81 @@ Before and after
    :header-rows: 1
 
    * - figure
+     - run 08 (signed off, no transition limit)
      - run 10
-     - run 11
+     - run 11 (run 12: full sign-off)
    * - setup, func, slow / typ / fast (ns)
+     - +0.1555 / +1.386 / +1.901
      - +0.2601 / +1.4461 / +1.9424
      - +0.2619 / +1.4756 / +1.9571
    * - hold, func, slow / typ / fast (ns)
+     - +0.1083 / +0.0626 / +0.0245
      - +0.1494 / +0.0800 / +0.0498
      - +0.1927 / +0.1138 / +0.0581
-   * - setup / hold, shift, slow / fast (ns)
-     - +4.3586 / +0.0462
-     - +4.3687 / +0.0551
+   * - setup / hold, shift, slow (ns)
+     - +4.060 / +0.1082
+     - +4.3586 / +0.1495
+     - +4.3687 / +0.1927
+   * - hold, shift, fast (ns)
+     - -
+     - +0.0462
+     - +0.0551
+   * - worst setup class
+     - slot select to bank ``current_q``
+     - slot select to bank ``current_q``
+     - slot select to bank ``current_q``
+   * - pins (nets) over 0.64 ns, slow
+     - 1,720 (384)
+     - 0
+     - 0
    * - pix_clk register spread, slow (ns)
+     - 0.338
      - 0.376 (over 0.35)
      - 0.269
    * - model against flat, slow / typ / fast (ps)
+     - 28.1 / 25.2 / 21.9
      - 95 / 80 / 60 (over 35)
      - 5.2 / 4.4 / 5.0
    * - mean register arrival, pix_clk, slow / fast (ns)
+     - -
      - 2.270 / 1.047
      - 2.094 / 0.989
    * - ECO rounds
+     - -
      - 2
      - 1
    * - placed cells (sign-off count)
+     - 32,869
      - 34,111
      - 34,084
    * - cell area (um2)
+     - 606,436
      - 623,127
      - 622,778
    * - wire (um)
+     - 1,661,190
      - 1,670,300
      - 1,669,170
    * - power (mW)
+     - 64.35
      - 65.15
      - 65.23
    * - IR drop
      - 0.12%
+     - 0.12%
      - 0.12% (1.40 mV)
    * - DRC
+     - 0 markers
      - not run
-     - not run in this record
+     - 0 markers (run 12)
    * - LVS
+     - pass
      - pass
      - pass
 
 Not run or unchecked
 --------------------
 
-DRC is not part of this record; it runs in the full sign-off of the
-release run. The balance of the three registers is measured at the slow
+DRC is not part of this record; the release runs of the same layout
+(runs/12) ran it with no marker. The balance of the three registers is measured at the slow
 corner only; at fast their spread is 0.127 ns.
