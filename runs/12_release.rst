@@ -1,5 +1,5 @@
-Run 12: release runs of commit 6150182
-======================================
+Run 12: release 1.0, commit 6150182
+===================================
 
 Commit 6150182 holds run 11's flow and ECO (ad3dac2), its views under
 ``views/`` and its figures in ``runs/signoff.csv``. Two builds of it were run
@@ -15,8 +15,33 @@ report and GDS, the ECO, the views and their check, the full
 ``signoff run``, the project's checks on the final layout and the density
 measurement.
 
-At this record, build A's ``signoff run`` had passed every check but DRC,
-which was still running; its result follows once it ends.
+It ended at 04:45 UTC, after 3 hours 32 minutes (211m52s), with every step
+passing. The flow took 55 minutes to the base's GDS and 31 for the ECO (one
+round, as in run 11), the views 127 s and their check 46 s. ``signoff run``
+(``build/signoff_full``, ``-j 8``; DRC 6,503 s)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed, 6503 s
+            note: density was not checked
+    PASS  goals        4 of 4 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS disparity_estimator: 31 passed; not applicable: frozen, levels, faults
+
+Every one of the 22 recorded figures equals ``runs/signoff.csv``. Then
+``make final-scripts`` passed (loop 138 s, scan shift 75 s, four-state
+reset 45 s, utilization 5 s, clock skew 59 s: ``pix_clk`` spread 0.269 ns
+at slow), and ``make density`` measured the GDS (31 s). ``make views-check``
+gave the model within 5.2 ps (slow), 4.4 ps (typical) and 5.0 ps (fast) of
+flat timing.
 
 ``signoff run signoff/disparity_estimator.toml --release --out
 build/signoff_release -j 6`` on the same build, started once the views were
@@ -79,7 +104,8 @@ ended in SIGNOFF PASS (19 minutes, 31 passed).
 Figures
 -------
 
-Both builds give run 11's layout: the same figures to the last digit in
+Both builds give run 11's layout (build A's ECO netlist and DEF equal those of
+the working checkout byte for byte): the same figures to the last digit in
 ``report.json`` (setup +0.26188 ns func slow, hold +0.055098 ns shift fast,
 65.2295 mW, 1,669,170 um of wire, 622,778 um2 of cells, 34,084 placed
 cells, IR drop 0.117%), so the README's table of run 11 stands for the

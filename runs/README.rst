@@ -154,9 +154,9 @@ standard-cell area placed in the core.
      - 0
      - not run in run 11's record
      - 622,778 (cells)
-   * - 12 release runs of run 11's flow, from empty build folders
+   * - 12 release 1.0, run 11's flow from empty build folders
      - 6150182
-     - full ``make signoff`` (build B) and ``signoff run --release`` (builds A and B), SIGNOFF PASS
+     - full ``make signoff`` of a clean checkout and ``signoff run --release``, SIGNOFF PASS
      - +0.2619
      - 0
      - +0.0581 (shift fast +0.0551)

@@ -10,42 +10,47 @@ about 30,000 placed cells.
 
 ![layout](runs/layout.png)
 
-**Status: SIGNOFF PASS at commit 6150182; release 1.0 not declared yet.**
-`make signoff` of commit 6150182 (runs/12_release.rst, build B) ended in
-SIGNOFF PASS: 31 checks passed, DRC clean with the kit's extra rules, the
-record compared with `runs/signoff.csv` (22 of 22), and every project check
-passed, the views' check among them. `signoff run --release` passed on that
-build and on build A, a clean checkout of 6150182 with an empty build
-folder. Build B began at an earlier commit and was moved forward with only
-unchanged inputs behind it; release 1.0 waits for build A's own
-`make signoff`, whose DRC was still running at this commit.
+**Release 1.0 is commit 6150182, signed off.** A clean checkout of it,
+started with an empty build folder, ran `make signoff` to the end in 3 hours
+32 minutes on this machine (runs/12_release.rst, build A):
+
+- `signoff run` ended in SIGNOFF PASS, with 31 checks passed. DRC ran the
+  kit's main and extra rules with 0 markers.
+- The record check compared 22 figures with `runs/signoff.csv`, and all 22
+  were equal.
+- Every project check passed, the views' check among them.
+- `signoff run --release` on the same build passed, with nothing open.
+
+The layout is run 11's (runs/11_clock_balance.rst): run 10's routed base,
+with an ECO that buffers the `pix_clk` port at its pin and balances three
+early registers.
 
 ## Targets and results
 
-Measured on run 11 (flow and ECO of commit ad3dac2; figures recorded in `runs/signoff.csv` at commit 6150182), unless the row says otherwise.
+Measured on the release 1.0 build (run 12, a clean checkout of commit 6150182), unless the row says otherwise. Its layout is run 11's, with the same figures to the last digit (flow and ECO of ad3dac2; figures in `runs/signoff.csv`).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 11 | 6150182 |
+| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 12 (release) | 6150182 |
 | row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | 6150182 |
-| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 11 | 6150182 |
+| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 12 (release) | 6150182 |
 | OFFSETS | 1 to 3 | 3 built; 1 and 2 pass the bench | `make offsets` | b62e358 |
-| placed cells | about 30,000 | 23,805 synthesized; 29,543 at first placement (run 01); 34,084 placed at run 11 with ties, taps, tree and repair | `signoff` size and placement, run 11 | 6150182 |
-| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um | `signoff` goals, run 11 | 6150182 |
-| utilization as specified | 46% | 45.87% (53.01% with every cell but fill) | `make final-scripts`, run 11 | 6150182 |
-| setup, every mode and corner | >= 0 | +0.2619 ns (func slow), +1.4756 (typ), +1.9571 (fast); shift +4.3687; TNS 0 | `signoff`, run 11 | 6150182 |
-| hold, every mode and corner | >= 0 | +0.0551 ns (shift fast), +0.0581 (func fast), +0.1138 (typ), +0.1927 (slow); TNS 0 | `signoff`, run 11 | 6150182 |
-| transition, every pin | 0.64 ns (SDC) | 0 over (electrical 19 of 19), worst 0.6304 ns; run 08 had 1,720 over at slow | `signoff` electrical, run 11 | 6150182 |
-| capacitance, fanout | Liberty | 0 over | `signoff` electrical, run 11 | 6150182 |
-| global-route overflow | 0 | 0 | run 11 flow (base as run 10) | ad3dac2 |
-| static IR drop | 3% per rail | 0.12% (1.40 mV) at 65.2 mW | `signoff` ir, run 11 | 6150182 |
-| LVS | clean | pass (11 of 11) | `signoff` lvs, run 11 | 6150182 |
-| DRC (main and extra rules) | clean | 0 markers, 862 rules (7,986 s); density not checked by `signoff` | `signoff` drc, run 12 build B | 6150182 |
-| pix_clk register skew (own check) | 0.35 ns | 0.269 ns at slow, 0.127 at fast | `make final-scripts`, run 11 | 6150182 |
-| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.451 to 0.586 ns at slow | `make final-scripts`, run 11 | 6150182 |
-| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated | `make final-scripts`, run 11 | 6150182 |
-| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 11 | 6150182 |
-| views against flat timing (own check) | 35 ps | 5.2 ps at slow, 4.4 typical, 5.0 fast (run 10: 95 ps) | `make views-check`, run 11 | 6150182 |
+| placed cells | about 30,000 | 23,805 synthesized; 29,543 at first placement (run 01); 34,084 placed at release 1.0 with ties, taps, tree and repair | `signoff` size and placement, run 12 (release) | 6150182 |
+| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um | `signoff` goals, run 12 (release) | 6150182 |
+| utilization as specified | 46% | 45.87% (53.01% with every cell but fill) | `make final-scripts`, run 12 (release) | 6150182 |
+| setup, every mode and corner | >= 0 | +0.2619 ns (func slow), +1.4756 (typ), +1.9571 (fast); shift +4.3687; TNS 0 | `signoff`, run 12 (release) | 6150182 |
+| hold, every mode and corner | >= 0 | +0.0551 ns (shift fast), +0.0581 (func fast), +0.1138 (typ), +0.1927 (slow); TNS 0 | `signoff`, run 12 (release) | 6150182 |
+| transition, every pin | 0.64 ns (SDC) | 0 over (electrical 19 of 19), worst 0.6304 ns; run 08 had 1,720 over at slow | `signoff` electrical, run 12 (release) | 6150182 |
+| capacitance, fanout | Liberty | 0 over | `signoff` electrical, run 12 (release) | 6150182 |
+| global-route overflow | 0 | 0 | run 12 (release) flow, base as run 10 | 6150182 |
+| static IR drop | 3% per rail | 0.12% (1.40 mV) at 65.2 mW | `signoff` ir, run 12 (release) | 6150182 |
+| LVS | clean | pass (11 of 11) | `signoff` lvs, run 12 (release) | 6150182 |
+| DRC (main and extra rules) | clean | 0 markers, 862 rules (6,503 s); density not checked by `signoff` | `signoff` drc, run 12 (release 1.0) | 6150182 |
+| pix_clk register skew (own check) | 0.35 ns | 0.269 ns at slow, 0.127 at fast | `make final-scripts`, run 12 (release) | 6150182 |
+| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.451 to 0.586 ns at slow | `make final-scripts`, run 12 (release) | 6150182 |
+| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated | `make final-scripts`, run 12 (release) | 6150182 |
+| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 12 (release) | 6150182 |
+| views against flat timing (own check) | 35 ps | 5.2 ps at slow, 4.4 typical, 5.0 fast (run 10: 95 ps) | `make views-check`, run 12 (release) | 6150182 |
 
 The placed-cell estimate of the statement of work is about 30,000. The
 specification's size check has a ceiling of 60,000 cells (`cells`), twice
@@ -114,10 +119,10 @@ runs `signoff run` in full and the project's checks on the final layout
 (`make final-scripts`: loop, scan shift, four-state reset, utilization and
 clock skew on the netlist written from the ECO's database), and measures
 the GDS's density (`make density`). `make signoff SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv`. From an empty build folder it takes about four
-hours on 8 threads: about 55 minutes to the base's GDS, 32 for the ECO,
-2 for the views and 2 hours 13 minutes in `signoff run`, most of it DRC
-with the kit's extra rules (runs/12).
+renews `runs/signoff.csv`. From an empty build folder it took 3 hours 32
+minutes on 8 threads for release 1.0: 55 minutes to the base's GDS, 31
+for the ECO, 2 for the views, and the rest in `signoff run`, most of it
+DRC with the kit's extra rules (runs/12).
 
 The design has one level, so there is no flat-timing script.
 
@@ -138,9 +143,6 @@ The design has one level, so there is no flat-timing script.
 
 ## Open items and known weaknesses
 
-- Release 1.0 is not declared at this commit: build A of runs/12 (a clean
-  checkout of 6150182) had not finished its `make signoff`. Build B, which
-  passed, began at an earlier commit.
 - The clock tree builder hung three `pix_clk` registers on level-3 trunk
   nets, one leaf buffer ahead of the rest (0.396 ns of spread in the ECO's
   extraction). The ECO delays each with a buffer of its own and buffers the
