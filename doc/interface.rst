@@ -504,9 +504,10 @@ edge 1 the first edge that samples the reset pin high. The synchronizer
 releases the logic at edge 2. The side then ignores the other side's
 handshake signals up to edge 17, so edge 18 is the first at which it can take
 a copy or an acknowledge, and the pixel side raises no status request before
-edge 18. A reset can cut a request or an acknowledge to a short pulse, which
-the other side may still answer, and the wait lets that answer settle before
-the side acts on it. The handshakes are safe while the pixel period is below
+edge 18. On the APB side these signals are the configuration acknowledge, the
+pixel side's fetch request and the status request. A reset can cut a
+request or an acknowledge to a short pulse, which the other side may still
+answer, and the wait lets that answer settle before the side acts on it. The handshakes are safe while the pixel period is below
 1.33 APB periods and the APB period below 9.5 pixel periods; the specified
 clocks give 0.34, and the ``shift`` mode's equal clocks give 1.
 
@@ -527,8 +528,10 @@ clocks give 0.34, and the ``shift`` mode's equal clocks give 1.
        ``irq`` clear, and ``STATUS`` and ``FRAMES`` read 0 until the next
        status transfer. The snapshot itself is kept. A configuration
        transfer in flight is finished or abandoned: if the pixel side had
-       already copied the snapshot it uses it. The pixel side runs on. The
-       APB side raises no new request until it has seen the acknowledge low.
+       already copied the snapshot it uses it. The pixel side runs on. From
+       edge 18 on, the APB side raises no new request until it has seen the
+       acknowledge low. An apply before edge 18 raises its request at once
+       (Configuration after an APB reset).
    * - both
      - Both of the above. After release the block waits for the first apply.
 
@@ -574,15 +577,53 @@ frame waits for the next frame start. In silicon the request synchronizer can
 take one edge more than a simulation without delays, so in the second case
 the copy, ready and first beat can each come one edge later.
 
+Configuration after an APB reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A synchronized signal is high from the second ``apb_pclk`` edge after the
+``pix_clk`` edge at which the pixel side raises it, and low from the second
+after the one at which it drops it. Up to edge 17 the APB side reads its
+synchronized acknowledge as low. Busy then shows only its own request, so an
+``APPLY`` in that time is accepted, and the request it raises stays high at
+least until edge 18, however early the pixel side has copied and
+acknowledged. The APB side takes the acknowledge, and drops its request, at
+the first ``apb_pclk`` edge from edge 18 on at which its synchronized
+acknowledge is high. The pixel side drops its acknowledge at the third
+``pix_clk`` edge after that, and busy reads clear in a ``STATUS`` read loaded
+at the third ``apb_pclk`` edge after the one at which the pixel side dropped
+it, and in no read loaded earlier.
+
+For example, at the specified clocks an ``APPLY`` completed at edge 4 is
+copied at the third ``pix_clk`` edge after edge 4, its acknowledge is
+synchronized by edge 7 and taken at edge 18, and busy reads clear from
+edge 21 or 22 on, depending on the phase of the two clocks.
+
+The pixel side's fetch request is not taken before edge 18 either. A transfer
+for it needs snapshot valid, so an ``APPLY`` after the reset, and the request
+of that ``APPLY`` holds busy until the acknowledge is taken. The transfer
+starts at the first ``apb_pclk`` edge at which the synchronized fetch request
+is high, snapshot valid is set, busy reads clear and ``apb_psel`` is low.
+
+The wait is safe because the pixel side's own acknowledge is always low
+before an ``APPLY`` can complete after the reset. The reset cuts the request
+to low at once, and the pixel side drops its acknowledge by the third
+``pix_clk`` edge after that (the fourth in silicon), at most 5.3 ``apb_pclk``
+periods at the slowest pixel clock that the handshakes allow. The earliest
+``APPLY`` completes at edge 4, at least 7 ``apb_pclk`` periods after the
+reset fell, since ``apb_pready`` rises at edge 3 at the earliest. Only the APB side's synchronized copy of that acknowledge can
+still be high in the wait, and it is ignored.
+
 Status after an APB reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The APB side takes a status copy at the first ``apb_pclk`` edge, from edge 18
 on, at which its synchronized status request is high. A status request that
 the pixel side raised while ``apb_presetn`` was low therefore lands at
-edge 18. ``FRAMES`` and ``STATUS`` take its values at that edge. If its frame
-count differs from the one in ``FRAMES`` (0 after the reset), ``IRQ_STATUS``
-bit 0 and, with ``IRQ_ENABLE`` set, ``irq`` rise at the same edge.
+edge 18, and one raised later lands at the third ``apb_pclk`` edge after the
+``pix_clk`` edge that raises it, or at edge 18 if that comes later.
+``FRAMES`` and ``STATUS`` take its values at that edge. If its frame count
+differs from the one in ``FRAMES`` (0 after the reset), ``IRQ_STATUS`` bit 0
+and, with ``IRQ_ENABLE`` set, ``irq`` rise at the same edge.
 
 Where requests meet
 -------------------
