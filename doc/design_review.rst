@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before any RTL was written, by reading it against the
 statement of work and working concrete cases through it. A second reading of
-the plan found six more cases (R1 to R6). Every case below changed the
-specification or the plan, and each has a testbench run or a flow run that
-covers it. Run names are the testbench's ``+test=`` names.
+the plan found six more cases (R1 to R6). After release 1.1, a mutant that
+no run caught led to case E1. Every case below changed the specification or
+the plan, and each has a testbench run or a flow run that covers it. Run
+names are the testbench's ``+test=`` names.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,62 @@ covers it. Run names are the testbench's ``+test=`` names.
        load out of reset.
      - ``apb_reset``: a read of a register with a non-zero reset value in
        the first cycle after release
+   * - E1
+     - Release 1.1's APB side took the configuration acknowledge and the
+       fetch request from the first edge after its reset, where the
+       specification has it wait to edge 18. An inverted bit of the APB
+       settle counter passed every run. The reset table also said that the
+       APB side raises no request before it has seen the acknowledge low,
+       which the wait contradicts.
+     - medium
+     - Up to edge 17 the APB side reads its synchronized acknowledge as low.
+       The specification gives the edges of the take, of busy and of a late
+       status copy. The change is an ECO on release 1.1's layout.
+     - ``apb_handshake`` at the specified clocks and with
+       ``+equal_clocks``; ``make apb-cases`` works the case through
+
+Case E1 worked through
+----------------------
+
+We number the APB side's edges after its reset as the specification does.
+An APB reset that cuts a configuration transfer drops the request at once.
+The pixel side drops its acknowledge by the third ``pix_clk`` edge after
+that, and the APB side's synchronized copy of it follows two ``apb_pclk``
+edges later. An ``APPLY`` can complete at edge 4 at the earliest, because
+``apb_pready`` first rises at edge 3.
+
+At the specified clocks the pixel side's three edges take about one APB
+period, so the copy of the acknowledge is low again before edge 3. At equal
+clocks, as in the ``shift`` mode, the copy can still be high at edge 3 when
+the synchronizer takes one edge more, and at the slowest pixel clock that
+the handshakes allow (1.33 APB periods) it can be high at edge 4. The pixel
+side's own acknowledge is low before edge 4 at every allowed clock, so a new
+request is always seen as new.
+
+Release 1.1's early take therefore cannot lose an apply, take a stale
+acknowledge as the answer to a new request, or start a transfer twice at
+any allowed clock. What it does is against the specification:
+
+* an ``APPLY`` completing at edge 4 or 5 is refused with ``apb_pslverr``
+  when the stale copy makes busy read set at its setup edge (equal clocks
+  with one edge more in the synchronizer, and the slowest pixel clock);
+* the acknowledge of an ``APPLY`` at edge 4 is taken at edge 7 or 8 at the
+  specified clocks (9 or 10 at equal clocks), not at edge 18;
+* a transfer for a fetch request starts from edge 8 at the specified clocks
+  (10 at equal clocks), not after edge 18.
+
+With a pixel clock three times slower than the APB clock, outside the
+specified limits, release 1.1 takes the stale acknowledge at edge 5 or 6 and
+loses some applies. The changed RTL has none of these effects. Its take is
+at edge 18 for an ``APPLY`` up to edge 14 at the specified clocks (12 at
+equal clocks), busy reads clear at edge 21 or 22 (23 or 24), and no fetch
+transfer starts before edge 19.
+
+The specification's wait itself holds. Only the reset table's sentence on
+the acknowledge was wrong, and it now applies from edge 18 on. ``make
+apb-cases`` runs both units in a testbench of their own at the specified
+clocks, at equal clocks and at the slowest allowed pixel clock, each at
+several phases and with a synchronizer model that takes half of its input
+changes one edge late, and prints these edges for every ``APPLY`` edge from
+4 to 20. Its check for a transfer started twice never fired in any setting,
+so that check is untested against a real double transfer.

@@ -8,7 +8,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(shell $(FLOW_PYTHON) -c 'import j
 ECO_RTL_VARIANT := eco_rtl
 ECO_RTL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/disparity_estimator/$(ECO_RTL_VARIANT)
 
-.PHONY: eco-sources eco-bench eco-synth
+.PHONY: eco-sources eco-bench eco-synth apb-cases
 
 # The frozen RTL and bench, copied and patched; every patch must apply exactly
 eco-sources:
@@ -39,3 +39,10 @@ eco-synth: eco-sources
 	  $(ECO_ORFS_RTL) do-yosys-canonicalize do-yosys && \
 	  echo $$hash > $(FLOW_STAMPS)/eco_synth; \
 	fi
+
+# The worked case of the change: a configuration handshake cut by an APB reset, then an APPLY or a
+# pixel-side fetch at each APB edge after the release, on release 1.1's unit and on the changed one
+apb-cases: eco-sources
+	@mkdir -p $(ECO_SOURCES)/../scripts
+	cd $(ECO_CHANGE_ROOT) && python3 -B scripts/apb_cases.py --short-reset --outside > build/scripts/apb_cases.txt
+	@echo "apb-cases: tables in build/scripts/apb_cases.txt"

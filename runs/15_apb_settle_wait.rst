@@ -60,3 +60,69 @@ the RTL patch, commit of this record::
 Coverage and the mutants stop on the failing run. The three items stand in
 ``signoff/pending`` until the RTL change. The other eleven runs pass, and
 the frozen design's own bench (``make bench-frozen``) passes all twelve.
+
+The RTL change
+--------------
+
+``eco/apb_registers.patch`` gates the synchronized acknowledge with the
+settle counter's decode (``config_ack_seen``), for busy and for dropping the
+request. The fetch request needs no gate of its own, because a transfer for
+it needs snapshot valid, so an ``APPLY`` after the reset, whose request now
+holds busy past edge 18. The same command on the changed RTL::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  coverage     3 of 3 items passed, 37 s
+    PASS  bench        16 of 16 items passed, 37 s
+    PASS  mutants      2 of 2 items passed, 156 s
+
+Coverage holds at release 1.1's figures: lines 100% (942 of 942), branches
+99.729% (368 of 369, the one left being the reset synchronizer's test-mode
+branch). The mutants' draw is the same, 29 of 30 caught and 20 of 20 of
+the control draw, mutant 105 by the ``registers`` run as before.
+
+The settle counter's faults
+---------------------------
+
+Each fault inverts one bit of a settle counter for every reader, its own
+hold path included, as mutant 105 does on the pixel side. None is in the
+sign-off draw, so each was put into a copy of the changed RTL and run
+through all twelve runs with Verilator (the project's bench and run list).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+     - first error
+   * - ``apb_settle_q[0]`` inverted
+     - all 12
+     - ``STATUS busy stays set``
+   * - ``apb_settle_q[1]``, ``[2]`` or ``[3]`` inverted
+     - ``apb_reset``
+     - busy reads clear at edge 19, expected from edge 21
+   * - ``pix_settle_q[2]`` inverted (mutant 105)
+     - 11, all but ``workload``
+     - no stream ready for pixel edge 5 after the first ``APPLY``
+
+Bits 1 to 3 leave the first wait at 15 edges, since the inverted count
+still reaches zero after 15 decrements, and then let the counter run on, so
+the side is settled only one edge in 16. Only the new checks see that. With
+the status part alone, and with the equal-clock part alone (each in a
+temporary build), the ``apb_reset`` run caught all three as well. The same
+temporary builds with each expected edge one early and one late (the
+acknowledge, the fetch and the status parts) failed every time.
+
+Weaknesses of the new checks:
+
+* the fetch part computes the edge at which a fetch transfer starts, but in
+  every round the first beat was set by the pixel side's own edge 18 or by
+  the ``APPLY``'s request, so that edge is never seen and this part catches
+  none of the faults above;
+* a status that lands after the wait is checked against a window, since the
+  specification does not give the pixel edge at which a frame's status is
+  raised;
+* the equal-clock part runs only if the part at the specified clocks
+  passes;
+* ``APPLY`` refusals are not checked, since the specification does not give
+  the edge at which ``apb_pslverr`` samples busy.
