@@ -513,3 +513,91 @@ twice the estimate of about 30,000 placed cells, because synthesis settings
 alone move the count by about half (section Flow). The estimate stays about
 30,000 placed cells. From here on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit.
+
+Functional ECO after release 1.1
+--------------------------------
+
+Release 1.1's APB side took the configuration acknowledge from the first
+edge after its own reset, where the specification (Resets) has it wait to
+edge 18. The fix is one gate, and it goes in as an ECO on release 1.1's
+routed database, because the frozen layout is signed off and a one-gate
+change does not justify a new placement.
+
+The frozen design stays as it is. ``rtl/``, ``tb/`` and the flow scripts
+rebuild release 1.1's database exactly, and that database is the ECO's base.
+The change lives in ``eco/``: the RTL and testbench changes as patches that
+``make eco-sources`` applies to copies in ``build/eco``, the netlist edit as
+a script on the routed database, and a sign-off configuration of its own
+with the same limits. We chose this over committing the released netlist
+because the base then needs no file that the flow did not generate, and a
+clean checkout rebuilds it in the same way as before. The two cannot drift
+apart unseen. Every patch must apply exactly, the edit script stops unless
+the nets it changes have exactly the pins it expects, and sign-off proves
+the ECO'd layout equal to the changed RTL's own synthesis (``make
+eco-synth``) and runs the changed testbench on both netlists. A change to the
+frozen RTL rebuilds the base and breaks the edit script's expectations, and
+a change to the patch without a new edit fails the equivalence check.
+
+Netlist edit
+~~~~~~~~~~~~
+
+The synthesized base already has the settled decode of the APB settle
+counter on one net (``u_apb/_0333_``, the AND of the four counter bits). A
+``sg13g2_and2_1`` takes the synchronized acknowledge and that net, and
+drives the two functional loads that the acknowledge had, the busy NOR and
+the request's next-state gate. The scan input that the chain hangs on the
+acknowledge stays on it, so the chains are unchanged.
+
+The gate goes into the run of fill cells nearest the centre of its pins, in
+the pins' rows or those next to them. It took three ``sg13g2_fill_2`` in
+row 81, 16 um from the centre, and the ECO stage's fill lays the rest of
+that gap again from the gate's edge (eleven cells in place of ten, one site
+further on). No other instance moves or changes its master.
+
+Only the changed nets are routed: the three of the gate, and the busy NOR's
+output net, whose pin sits next to the input pin that moves to the new net.
+That is 136 um of wire on Metal1 to Metal4 with 33 vias. The router reroutes any net whose
+read-back wiring it finds in conflict, and on this database that was 1,685
+spacing markers on Metal1 and Metal2 in its first pass, none of them real
+(sign-off's DRC of release 1.1 has no marker), so a plain incremental route
+changes hundreds of nets. The route stage therefore holds every other
+signal net as fixed special wiring with its exact shapes, routes the three
+changed nets, and gives every held net its own wire back. Special wiring
+carries no rule, so the changed nets take the clock trunk rule themselves
+and keep its 0.42 um from the clock (``make clock-rule`` found a first route
+0.28 um from an APB trunk). Held as special wiring, a net also gets no pin
+access of its own, and the router put the new net's access to the busy NOR
+too close to the held output net beside it. Sign-off's routing check found
+that Metal2 spacing error, so the output net is routed with the others. The pin access
+that the base's route stored is cleared first, because the router crashes
+while writing its own back over it. Release 1.1's clock tree, its rule and
+all other wires stay as they were.
+
+After the edit the ECO stage of the frozen flow runs unchanged on the
+result: extraction at the three corners, its repair rounds if anything
+fails, fill, the GDS and the timing of both modes. Sign-off's ``[frozen]``
+check holds the ports, placement, clock tree and pins to the base, with fill
+excepted, and ``make layout-diff`` holds the final DEF to the declared list
+in ``eco/layout_changes.txt``.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout has no spare cells, so this ECO changes the base layers where the
+gate is placed. A metal-only version would have needed a spare AND2, or a
+NAND2 and an inverter, within some tens of micrometres of ``u_apb``'s
+handshake logic. Its tied inputs would have been rewired to the acknowledge
+and the settled decode and its output to the two loads, on Metal1 to Metal4
+and Via1 to Via3 as this ECO's route used them, with every base layer
+unchanged.
+
+The next full build will carry spare groups, one in every 150 um square of
+the standard-cell area outside the SRAM halos, about 60 groups. A group
+holds two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2``,
+one each of ``sg13g2_and2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and
+``sg13g2_o21ai_1``, and one ``sg13g2_sdfrbpq_1``, with the gates' inputs on
+one tie cell. That is 166.9 um2 and 2.25 nW of typical leakage per group,
+about 10,000 um2 (1.6% of today's cell area) and 0.14 uW in all, against
+64.9 mW for the block. They are placed after global placement with their
+inputs tied and ``dont_touch`` set on the gates. The flop is left free,
+since a fixed flop stops the clock tree builder.

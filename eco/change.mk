@@ -1,4 +1,4 @@
-# Functional ECO of release 1.1, on copies of the frozen RTL and bench
+# Functional ECO of release 1.1, on copies of the frozen RTL and bench and on its routed database
 
 ECO_CHANGE_ROOT := $(patsubst %/eco/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ECO_SOURCES := $(ECO_CHANGE_ROOT)/build/eco
@@ -7,8 +7,19 @@ ECO_CONFIG := signoff/disparity_estimator_eco.toml
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(shell $(FLOW_PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
 ECO_RTL_VARIANT := eco_rtl
 ECO_RTL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/disparity_estimator/$(ECO_RTL_VARIANT)
+FECO_EDIT_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/disparity_estimator/feco_edit
+FECO_VARIANT := feco
+FECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/disparity_estimator/$(FECO_VARIANT)
 
-.PHONY: eco-sources eco-bench eco-synth apb-cases
+# The delivered layout is the ECO's: make signoff, views and the final scripts take it
+SIGNOFF_CONFIG := $(ECO_CONFIG)
+VIEWS_RESULTS := $(FECO_RESULTS)
+FINAL_RESULTS := $(FECO_RESULTS)
+DENSITY_GDS := $(FECO_RESULTS)/6_final.gds
+
+.PHONY: eco-sources eco-bench eco-synth apb-cases feco-edit feco
+
+signoff: feco
 
 # The frozen RTL and bench, copied and patched; every patch must apply exactly
 eco-sources:
@@ -38,6 +49,47 @@ eco-synth: eco-sources
 	  echo 6734 > $(ECO_RTL_RESULTS)/clock_period.txt && \
 	  $(ECO_ORFS_RTL) do-yosys-canonicalize do-yosys && \
 	  echo $$hash > $(FLOW_STAMPS)/eco_synth; \
+	fi
+
+# The netlist edit on the routed database, its placement and the route of the changed nets
+FECO_INPUTS := $(ECO_CHANGE_ROOT)/eco/change.mk $(wildcard $(ECO_CHANGE_ROOT)/eco/feco*) $(ECO_PATCHES)
+FECO_HOLD = $(FLOW_OPENROAD) -no_init -exit -python $(ECO_CHANGE_ROOT)/eco/feco_hold.py
+FECO_ORFS = $(ORFS) FLOW_VARIANT=feco_edit FECO_SOURCE=$(ECO_RESULTS) \
+  FECO_SETTLED_NET='u_apb/_0333_' FECO_LOADS='u_apb/_1019_/B u_apb/_1454_/A1' FECO_BESIDE_NET='u_apb/_0527_'
+
+feco-edit: eco
+	@hash=$$($(call stage_hash,$(FLOW_STAMPS)/eco,$(FECO_INPUTS))); \
+	if $(call up_to_date,$(FLOW_STAMPS)/feco_edit,$$hash,$(FECO_EDIT_RESULTS)/6_final.odb); then \
+	  echo "feco-edit: up to date"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/feco_edit $(FLOW_STAMPS)/feco && rm -rf $(FECO_EDIT_RESULTS) && mkdir -p $(FECO_EDIT_RESULTS) && \
+	  $(FECO_ORFS) run RUN_SCRIPT=$(ECO_CHANGE_ROOT)/eco/feco.tcl RUN_LOG_NAME_STEM=6_feco && \
+	  $(FECO_HOLD) hold $(FECO_EDIT_RESULTS)/6_feco_placed.odb $(FECO_EDIT_RESULTS)/6_feco_held.odb \
+	    $(FECO_EDIT_RESULTS)/6_feco_held.txt "$$(cat $(FECO_EDIT_RESULTS)/6_feco_nets.txt)" && \
+	  $(FECO_ORFS) run RUN_SCRIPT=$(ECO_CHANGE_ROOT)/eco/feco_route.tcl RUN_LOG_NAME_STEM=6_feco_route && \
+	  $(FECO_HOLD) release $(FECO_EDIT_RESULTS)/6_feco_routed.odb $(FECO_EDIT_RESULTS)/6_feco_released.odb \
+	    $(FECO_EDIT_RESULTS)/6_feco_held.txt && \
+	  $(FECO_ORFS) run RUN_SCRIPT=$(ECO_CHANGE_ROOT)/eco/feco_finish.tcl RUN_LOG_NAME_STEM=6_feco_finish && \
+	  echo $$hash > $(FLOW_STAMPS)/feco_edit; \
+	fi
+
+# The timing ECO's extraction, repair rounds, fill, report, GDS and timing, on the edited database
+FECO_ORFS_ECO = $(ORFS) FLOW_VARIANT=$(FECO_VARIANT) ECO_SOURCE=$(FECO_EDIT_RESULTS) ECO_ROUNDS=5 \
+  ECO_BALANCE_BUFFER=sg13g2_buf_4 ECO_CLOCK_SPREAD=0.30 \
+  ECO_SDC=$(FLOW_ROOT)/flow/disparity_estimator_func.sdc
+
+feco: feco-edit eco-synth
+	@hash=$$($(call stage_hash,$(FLOW_STAMPS)/feco_edit,$(ECO_INPUTS))); \
+	if $(call up_to_date,$(FLOW_STAMPS)/feco,$$hash,$(FECO_RESULTS)/6_final.gds); then \
+	  echo "feco: up to date"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/feco $(FECO_RESULTS)/6_*; \
+	  $(FECO_ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	  $(FECO_ORFS_ECO) do-6_report do-gds && \
+	  cp $(FECO_RESULTS)/6_1_fill.sdc $(FECO_RESULTS)/6_final.sdc && \
+	  $(foreach mode,func shift,$(FECO_ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl ECO_MODE=$(mode) \
+	    RUN_LOG_NAME_STEM=eco_timing_$(mode) &&) \
+	  echo $$hash > $(FLOW_STAMPS)/feco; \
 	fi
 
 # The worked case of the change: a configuration handshake cut by an APB reset, then an APPLY or a

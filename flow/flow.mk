@@ -196,8 +196,9 @@ flow-layer-rc:
 # fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 FLOW_SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIG ?= signoff/disparity_estimator.toml
 signoff-run:
-	cd $(FLOW_ROOT) && $(FLOW_SIGNOFF) run signoff/disparity_estimator.toml --out build/signoff_full -j 8 $(SIGNOFF_ARGS)
+	cd $(FLOW_ROOT) && $(FLOW_SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full -j 8 $(SIGNOFF_ARGS)
 
 signoff: eco
 	@rc=0; \

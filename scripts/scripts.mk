@@ -104,7 +104,7 @@ clock-rule-bad:
 	  $(SCRIPTS_BUILD)/clock_rule_bad.txt,closer than its spacing to another net)
 
 # The final layout: the ECO's database and the netlist written from it (fill and tap cells included)
-FINAL_RESULTS := $(SCRIPTS_ROOT)/build/flow/results/ihp-sg13g2/disparity_estimator/eco
+FINAL_RESULTS ?= $(SCRIPTS_ROOT)/build/flow/results/ihp-sg13g2/disparity_estimator/eco
 FINAL_DB := $(FINAL_RESULTS)/6_final.odb
 FINAL_BUILD := $(SCRIPTS_BUILD)/final
 FINAL_NETLIST := $(FINAL_BUILD)/disparity_estimator.v
@@ -121,7 +121,7 @@ final-netlist:
 # reports in build/scripts/final
 final-scripts: final-netlist
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j1 loop scan-sim xcheck utilization clock-skew \
-	  clock-rule NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) LAYOUT_DB=$(FINAL_DB) \
+	  clock-rule layout-diff NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) LAYOUT_DB=$(FINAL_DB) \
 	  LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def SCRIPTS_BUILD=$(FINAL_BUILD)
 
 # Each check uses up to four threads, so these run one after the other
@@ -130,3 +130,24 @@ scripts-checks:
 
 scripts-bad:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 loop-bad scan-sim-bad xcheck-bad offsets-bad
+
+# Final DEF of the ECO against the base DEF, each change held to the ECO's declared list
+LAYOUT_DIFF_BASE ?= $(SCRIPTS_ROOT)/build/flow/results/ihp-sg13g2/disparity_estimator/eco/6_final.def
+LAYOUT_DIFF_FINAL ?= $(FINAL_RESULTS)/6_final.def
+LAYOUT_DIFF_DECLARED ?= $(SCRIPTS_ROOT)/eco/layout_changes.txt
+
+LAYOUT_DIFF_RUN = cd $(SCRIPTS_ROOT) && $(SCRIPTS_PYTHON) scripts/layout_diff.py --base $(LAYOUT_DIFF_BASE) \
+  --declared $(LAYOUT_DIFF_DECLARED)
+
+.PHONY: layout-diff layout-diff-bad
+
+layout-diff:
+	$(LAYOUT_DIFF_RUN) --final $(LAYOUT_DIFF_FINAL) --report $(SCRIPTS_BUILD)/layout_diff.txt
+
+# u_decision/_0575_ moved by one site in a copy of the final DEF
+layout-diff-bad:
+	mkdir -p $(SCRIPTS_BUILD)
+	awk '$$1 == "-" && $$2 == "u_decision/_0575_" { $$7 += 480; found = 1 } { print } END { exit !found }' \
+	  $(LAYOUT_DIFF_FINAL) > $(SCRIPTS_BUILD)/layout_diff_bad.def
+	@$(call expect_failure,$(LAYOUT_DIFF_RUN) --final $(SCRIPTS_BUILD)/layout_diff_bad.def \
+	  --report $(SCRIPTS_BUILD)/layout_diff_bad.txt,$(SCRIPTS_BUILD)/layout_diff_bad.txt,UNDECLARED moved u_decision/_0575_)

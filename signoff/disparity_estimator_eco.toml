@@ -28,7 +28,7 @@ built = "build/views/*.lib"
 start = "$flow/results/ihp-sg13g2/disparity_estimator/eco/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
-# One gate and its three nets, and nothing else
+# One gate, its three nets and the busy NOR's output net beside them, and nothing else
 [[goal]]
 figure = "cells_added"
 max = 1
@@ -47,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3
+max = 4
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
