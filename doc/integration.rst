@@ -5,9 +5,17 @@ Integration notes
 placed between the frame-memory reader (south edge) and the view renderer
 (north edge), with APB, clocks, resets and test on the west edge. This page is
 for the chip team. It tells how to place, connect, time and test the block
-from its views, without reading the flow. Its figures are those of the
-layout of run 13, which release 1.1 rebuilt unchanged, and its views. The port list and the register map
-are in the interface specification.
+from its views, without reading the flow. Its figures are those of release
+1.2's layout (run 16) and its views. The port list and the register map are
+in the interface specification.
+
+Release 1.2 is release 1.1's layout with one gate added by a functional ECO
+inside ``apb_registers``: the APB side now ignores the configuration
+acknowledge until edge 18 after an APB reset, as the interface specification
+has it (Configuration after an APB reset). Nothing changed at the boundary.
+The LEF is the same file, the clock insertion below is the same to the
+picosecond, and every Liberty figure moved by at most 1.6 ps. A chip that
+integrated release 1.1 needs only the new Liberty files and netlists.
 
 Views
 -----
@@ -185,7 +193,7 @@ margin from the shift clocks, or only while the clocks are stopped.
 ``make views-check`` times the block as one cell from each Liberty file,
 under the port budgets of its mode, and compares every port's worst setup and
 hold slack with flat timing of the routed block at the same corner. It
-allows 35 ps. On run 13 the worst differences are these:
+allows 35 ps. On run 16 the worst differences are these:
 
 .. list-table::
    :header-rows: 1

@@ -181,5 +181,23 @@ standard-cell area placed in the core.
      - 0
      - 0 markers (main and extra rules)
      - 621,855 (cells)
+   * - 15 APB settle wait, the bench first on release 1.1's RTL, then on the changed RTL
+     - dd402a8, dbea56a
+     - ``signoff run`` of the function checks: the ``apb_reset`` run fails, then passes
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 16 functional ECO on release 1.1's layout (one gate, three nets)
+     - 3e2d5b6
+     - ``feco/6_final``, ``signoff run`` of every check but DRC
+     - +0.2403
+     - 0
+     - +0.0598 (shift fast +0.0552)
+     - 0 (three nets routed)
+     - not run in run 16's record
+     - 621,864 (cells)
 
 Each run has a record beside this table.

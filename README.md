@@ -10,59 +10,59 @@ about 30,000 placed cells.
 
 ![layout](runs/layout.png)
 
-**Release 1.1 is commit 160ea89, signed off.** A clean checkout of it,
-started with an empty build folder, ran `make signoff` to the end in
-3 hours 32 minutes on this machine (runs/14_release.rst):
+**Release 1.2** is release 1.1's layout with one functional change, made as
+an ECO on its routed database. After an APB reset the APB side now ignores the
+configuration acknowledge until edge 18, as the interface specification has
+it (Configuration after an APB reset). One `sg13g2_and2_1` was added in free
+sites beside its pins, and only its three nets and one beside them were
+routed; no other cell moved or changed (runs/15 and runs/16, physical plan, Functional ECO after
+release 1.1). The frozen design in `rtl/`, `tb/` and `flow/` still rebuilds
+release 1.1's database exactly, and `eco/` holds the change: the RTL and
+testbench changes as patches applied to copies, the netlist edit, and its
+own sign-off configuration with the same limits. The release build of a
+clean checkout, `make signoff` to SIGNOFF PASS and `signoff run --release`,
+is recorded in runs/17 once it has run.
 
-- `signoff run` ended in SIGNOFF PASS, with 31 checks passed. DRC ran the
-  kit's main and extra rules with 0 markers.
-- The record check compared 22 figures with `runs/signoff.csv`, and all 22
-  were equal.
-- Every project check passed, the views' check among them.
-- `signoff run --release` on the same build passed, with nothing open.
-
-Release 1.1 builds the clock tree balanced at its own stage, with a buffer
-at the `pix_clk` pin and every trunk net on a non-default rule that the
-physical plan derives, so the ECO has nothing to repair (runs/13). The LEF
-carries antenna data on every pin, the views include Liberty models of the
-`shift` mode, and the bench checks the settle waits to their edges at every
-counter phase.
-
-The previous release, 1.0, is commit 6150182 (runs/12_release.rst). It stays
+**Release 1.1 is commit 160ea89, signed off**, and stays the previous
+release (runs/14_release.rst). A clean checkout of it ran `make signoff` to
+SIGNOFF PASS in 3 hours 32 minutes, and `signoff run --release` passed on the
+same build. Release 1.0 is commit 6150182 (runs/12_release.rst). Each stays
 buildable from its own commit.
 
 ## Targets and results
 
-Measured on the release 1.1 build (run 14, a clean checkout of commit
-160ea89), unless the row says otherwise. Its layout and figures equal run
-13's to the last digit (`runs/signoff.csv`).
+Measured on the ECO's layout in the working build (run 16, the flow of
+commit 3e2d5b6), unless the row says otherwise. Its figures are in
+`runs/signoff.csv`; runs/16 sets them against release 1.1's (run 14).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 14 (release 1.1) | 160ea89 |
-| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | 160ea89 |
-| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 14 (release 1.1) | 160ea89 |
+| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 16 | 3e2d5b6 |
+| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | 3e2d5b6 |
+| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 16 | 3e2d5b6 |
 | OFFSETS | 1 to 3 | 3 built; 1 and 2 pass the bench | `make offsets` | b62e358 |
-| placed cells | about 30,000 | 23,805 synthesized; 29,543 at first placement (run 01); 34,037 placed on run 14 (release 1.1) with ties, taps, tree and repair | `signoff` size and placement, run 14 (release 1.1) | 160ea89 |
-| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um | `signoff` goals, run 14 (release 1.1) | 160ea89 |
-| utilization as specified | 46% | 45.87% (52.96% with every cell but fill) | `make final-scripts`, run 14 (release 1.1) | 160ea89 |
-| setup, every mode and corner | >= 0 | +0.2403 ns (func slow), +1.4200 (typ), +1.9280 (fast); shift +4.2749; TNS 0 | `signoff`, run 14 (release 1.1) | 160ea89 |
-| hold, every mode and corner | >= 0 | +0.0552 ns (shift fast), +0.0598 (func fast), +0.1189 (typ), +0.2108 (slow); TNS 0 | `signoff`, run 14 (release 1.1) | 160ea89 |
-| transition, every pin | 0.64 ns (SDC) | 0 over (electrical 19 of 19), worst 0.6267 ns | `signoff` electrical, run 14 (release 1.1) | 160ea89 |
-| capacitance, fanout | Liberty | 0 over | `signoff` electrical, run 14 (release 1.1) | 160ea89 |
-| global-route overflow | 0 | 0 | run 14 (release 1.1) flow | 160ea89 |
-| static IR drop | 3% per rail | 0.12% (1.40 mV) at 64.9 mW | `signoff` ir, run 14 (release 1.1) | 160ea89 |
-| LVS | clean | pass (11 of 11) | `signoff` lvs, run 14 (release 1.1) | 160ea89 |
-| DRC (main and extra rules) | clean | 0 markers, 862 rules (7,406 s); density not checked by `signoff` | `signoff` drc, run 14 (release 1.1) | 160ea89 |
-| pix_clk register skew (own check) | 0.35 ns | 0.257 ns at slow, 0.139 at fast | `make final-scripts`, run 14 (release 1.1) | 160ea89 |
-| clock balance from the tree stage | ECO makes no clock edit | spread 0.279 ns after the tree, 0.266 after global route, 0.265 on the final layout (slow, flow's estimates); 0 ECO edits | flow logs, run 14 (release 1.1) | 160ea89 |
-| clock nets on a non-default rule | every trunk net, 0.42 um kept | 692 nets (96.2 mm), leaves on the default rule; 0 of 7,120 segments closer than 0.42 um to another net | `make clock-rule` on run 14's DEF (release 1.1) | 7612c6b |
-| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.462 to 0.573 ns at slow | `make final-scripts`, run 14 (release 1.1) | 160ea89 |
-| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated | `make final-scripts`, run 14 (release 1.1) | 160ea89 |
-| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 14 (release 1.1) | 160ea89 |
-| views against flat timing (own check) | 35 ps | func 4.5 ps at slow, 4.5 typical, 3.5 fast; shift 4.6, 4.5, 3.5 | `make views-check`, run 14 (release 1.1) | 160ea89 |
-| LEF antenna data (own check) | every signal pin | 288 of 288 pins equal the database's cells | `make views-check`, run 14 (release 1.1) | 160ea89 |
-| mutant 105 (settle counter) | caught by a phase-independent check | caught in 11 of 12 bench runs by the settle sweep; the workload run has no sweep | bench on the mutated RTL | 160ea89 |
+| placed cells | about 30,000 | 23,805 synthesized; 29,543 at first placement (run 01); 34,038 placed on run 16 with ties, taps, tree, repair and the ECO's gate | `signoff` size and placement, run 16 | 3e2d5b6 |
+| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um | `signoff` goals, run 16 | 3e2d5b6 |
+| utilization as specified | 46% | 45.87% (52.96% with every cell but fill) | `make final-scripts`, run 16 | 3e2d5b6 |
+| setup, every mode and corner | >= 0 | +0.2403 ns (func slow), +1.4200 (typ), +1.9280 (fast); shift +4.2748; TNS 0 | `signoff`, run 16 | 3e2d5b6 |
+| hold, every mode and corner | >= 0 | +0.0552 ns (shift fast), +0.0598 (func fast), +0.1189 (typ), +0.2108 (slow); TNS 0 | `signoff`, run 16 | 3e2d5b6 |
+| transition, every pin | 0.64 ns (SDC) | 0 over (electrical 19 of 19), worst 0.6267 ns | `signoff` electrical, run 16 | 3e2d5b6 |
+| capacitance, fanout | Liberty | 0 over | `signoff` electrical, run 16 | 3e2d5b6 |
+| global-route overflow | 0 | 0 | run 14 (release 1.1) flow; the ECO routes four nets only | 160ea89 |
+| static IR drop | 3% per rail | 0.12% (1.40 mV) at 64.9 mW | `signoff` ir, run 16 | 3e2d5b6 |
+| LVS | clean | pass (11 of 11) | `signoff` lvs, run 16 | 3e2d5b6 |
+| DRC (main and extra rules) | clean | 0 markers, 862 rules (7,406 s) on release 1.1; the ECO's layout is checked by the release build (runs/17); density not checked by `signoff` | `signoff` drc, run 14 (release 1.1) | 160ea89 |
+| pix_clk register skew (own check) | 0.35 ns | 0.257 ns at slow, 0.139 at fast | `make final-scripts`, run 16 | 3e2d5b6 |
+| clock balance from the tree stage | ECO makes no clock edit | spread 0.279 ns after the tree, 0.266 after global route (run 14), 0.265 on the final layout (slow, flow's estimates); 0 edits by either ECO | flow logs, runs 14 and 16 | 3e2d5b6 |
+| clock nets on a non-default rule | every trunk net, 0.42 um kept | 692 clock nets (96.2 mm) and the ECO's 4 nets, leaves on the default rule; 0 of 7,136 segments closer than 0.42 um to another net | `make clock-rule` on run 16's DEF | 3e2d5b6 |
+| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.462 to 0.573 ns at slow | `make final-scripts`, run 16 | 3e2d5b6 |
+| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated | `make final-scripts`, run 16 | 3e2d5b6 |
+| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 16 | 3e2d5b6 |
+| views against flat timing (own check) | 35 ps | func 4.5 ps at slow, 4.5 typical, 3.5 fast; shift 4.6, 4.5, 3.5 | `make views-check`, run 16 | 3e2d5b6 |
+| LEF antenna data (own check) | every signal pin | 288 of 288 pins equal the database's cells | `make views-check`, run 16 | 3e2d5b6 |
+| ECO extent | one gate, its nets, nothing moved | 1 cell added, 0 removed, 0 resized, 0 moved, 4 nets rerouted (the gate's 3 and the busy NOR's output); fill changed only in the gate's gap | `signoff` frozen and goals, `make layout-diff`, run 16 | 3e2d5b6 |
+| APB settle wait (design review E1) | specification's edges | acknowledge, fetch and status checked at APB edges 2 to 20 after an APB reset, at the specified and at equal clocks; each inverted bit of `apb_settle_q` fails the `apb_reset` run | ECO bench, run 15 | dbea56a |
+| mutant 105 (settle counter) | caught by a phase-independent check | caught in 11 of 12 bench runs by the settle sweep; the workload run has no sweep | ECO bench on the mutated RTL, run 15 | dbea56a |
 
 The placed-cell estimate of the statement of work is about 30,000. The
 specification's size check has a ceiling of 60,000 cells (`cells`), twice
@@ -80,11 +80,11 @@ script; `signoff`'s clocks check also holds the registers' clock pins to
 ## Hand-off views
 
 `make views` builds the views for chip integration into `build/views` from
-the ECO's final database, and `make signoff` builds and checks them. The LEF
+the functional ECO's final database, and `make signoff` builds and checks them. The LEF
 abstract and the Liberty models are committed under `views/` as generated
-files, at present from release 1.1's layout (runs 13 and 14); every full sign-off run compares
-them with the ones just built. From a clean checkout, `make eco views`
-builds them in about an hour and a half on 8 threads.
+files, at present from the ECO's layout (run 16); every full sign-off run
+compares them with the ones just built. From a clean checkout, `make feco
+views` builds them in about an hour and a half on 8 threads.
 
 | view | built file | committed |
 |---|---|---|
@@ -116,25 +116,34 @@ The test command, which CI (`.ci/run`) calls:
 
     make ci
 
-It runs the model's self-checks, `signoff run --only lock,design,bench,coverage,mutants`,
-the flow through global placement (which stops on an unconstrained endpoint,
+It runs the model's self-checks, `signoff run --only lock,design,bench` on
+the frozen design (`make bench-frozen`), `signoff run --only
+lock,design,bench,coverage,mutants` on the ECO's patched copies (`make
+eco-bench`), the flow through global placement (which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
 check. Other targets: `make loop`, `make scan-sim`, `make xcheck`,
 `make offsets`, `make utilization`, `make clock-skew`, `make clock-rule`,
-`make views-check`,
+`make views-check`, `make layout-diff` (the ECO's final DEF against release
+1.1's, each change held to `eco/layout_changes.txt`),
 `make density` (the project's own checks and measurements, each with a
 `-bad` twin that shows it failing), `make flow-test` (the flow's checks on
 broken inputs).
 
-`make signoff` builds the design from a clean checkout through synthesis,
-placement, the clock tree, routing, the final database and GDS and the ECO
-(`make eco`), then the views and their check (`make views views-check`),
-runs `signoff run` in full and the project's checks on the final layout
-(`make final-scripts`: loop, scan shift, four-state reset, utilization,
-clock skew and the clock trunk rule on the netlist and DEF written from the
-ECO's database), and measures
-the GDS's density (`make density`). `make signoff SIGNOFF_ARGS=--record`
+`make signoff` builds the frozen design from a clean checkout through
+synthesis, placement, the clock tree, routing, the final database and GDS and
+the timing ECO (`make eco`), which is release 1.1's layout. It then applies
+the functional ECO: the patched copies and their synthesis (`make
+eco-sources eco-synth`), the netlist edit and the route of its nets (`make
+feco-edit`), and the timing ECO's extraction, checks, fill and GDS on the
+result (`make feco`). Then it builds the views and checks them (`make views
+views-check`), runs `signoff run` in full on the ECO's configuration
+(`signoff/disparity_estimator_eco.toml`) and the project's checks on the
+final layout (`make final-scripts`: loop, scan shift, four-state reset,
+utilization, clock skew, the clock trunk rule and the layout difference on
+the netlist and DEF written from the ECO's database), and measures the GDS's
+density (`make density`). `make apb-cases` works design review case E1
+through at several clocks on both units. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. From an empty build folder it took 3 hours 32 minutes
 on 8 threads for release 1.1, most of it in `signoff run` (2 hours 4 minutes), and
 most of that DRC with the kit's extra rules (runs/14).
@@ -150,8 +159,9 @@ The design has one level, so there is no flat-timing script.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated vectors (see its README) |
 | `flow/` | constraints by mode, ORFS settings and hooks, floorplan generator |
+| `eco/` | the functional ECO after release 1.1: RTL and testbench patches, the netlist edit and its route, the declared layout changes |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configurations (the frozen design and the ECO) and the specification's limits |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `views/` | LEF and Liberty views of the signed-off layout, generated by `make views` |
 | `runs/` | run records and the table of runs |
@@ -176,8 +186,8 @@ The design has one level, so there is no flat-timing script.
   carries no fill. `make density` measures 8 of 9 layers outside the kit's
   global rules on run 13 (Metal2 11.8%, Metal4 10.4% against 35 to 60%,
   TopMetal2 empty); fill is left to the chip (integration notes).
-- Worst hold on run 13 is +0.0552 ns (shift, fast corner, scan input into a
-  bank register).
+- Worst hold on run 16 is +0.0552 ns (shift, fast corner, scan input into a
+  bank register), as on release 1.1.
 - The read data registers are not guided to their SRAM pins; in run 05 one
   was placed 350 um away. Timing closes with the early SRAM clock.
 - 4,611 tie cells, one per tied pin (reset pins of data flip-flops and
@@ -187,14 +197,27 @@ The design has one level, so there is no flat-timing script.
   counter's mutant (105) is caught in 11 of the 12 bench runs by the settle
   sweep, whatever the counter's phase; the workload run has no sweep, so
   that it stays the activity for power, and does not catch it.
-- The same fault on the APB side's settle counter (bit 2 of `apb_settle_q`
-  inverted, not in the draw) passes all 12 runs: its first wait still ends
-  at edge 18, and the interface specification gives no exact edge for a
-  status that arrives after the wait.
-- The interface specification says each side ignores the other's handshake
-  up to edge 17. The RTL's APB side takes the configuration acknowledge and
-  the pixel side's fetch request before edge 18; only its status copy waits.
-  The bench checks the status copy to its edge, not the other two.
+- The APB side's takes after its reset are checked in the `apb_reset` run
+  (runs/15), with these gaps. The edge at which a fetch transfer starts is
+  computed but never decides the first beat, so that part catches none of
+  the settle counter's faults. A status that lands after the wait is held to
+  a window, since the specification gives no pixel edge for a frame's status
+  request. The edge at which `apb_pslverr` samples busy is not specified, so
+  `APPLY` refusals are not checked. The equal-clock part runs only if the
+  part at the specified clocks passes. `make apb-cases` never saw a transfer
+  started twice, so its check for one is untested against a real case.
+- The `apb_reset` run now takes about 4 s instead of 0.3 s, because the
+  sign-off tool allows 12 bench runs and the new checks went into it.
+- The layout has no spare cells, so the ECO changed base layers. The
+  physical plan sizes spare groups for the next full build (about 60 groups,
+  10,000 um2, 0.14 uW) but none are placed.
+- The ECO's route holds every other net as special wiring, which carries no
+  rule and no pin access. The ECO's four nets therefore carry the clock
+  trunk rule themselves, and the busy NOR's output net is routed again with
+  the gate's three nets, because its pin sits next to the changed one. The
+  ECO's netlist edit finds its nets by the base netlist's generated names
+  (`u_apb/_0333_`, `u_apb/_0527_`, `u_apb/_1019_`, `u_apb/_1454_`) and stops
+  if they are not as expected.
 - `signoff`'s equivalence check compares the layout with scan_en and
   test_mode at 0 and leaves the scan outputs out; 33 of 15,953 compare
   points rest on 20,000 random cycles. The scan path is covered only by the
