@@ -64,6 +64,9 @@ the frozen design's own bench (``make bench-frozen``) passes all twelve.
 The RTL change
 --------------
 
+The reference model computes the records and has no clock-domain timing, so
+it needs no change for this one.
+
 ``eco/apb_registers.patch`` gates the synchronized acknowledge with the
 settle counter's decode (``config_ack_seen``), for busy and for dropping the
 request. The fetch request needs no gate of its own, because a transfer for
