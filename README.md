@@ -19,9 +19,15 @@ routed; no other cell moved or changed (runs/15 and runs/16, physical plan, Func
 release 1.1). The frozen design in `rtl/`, `tb/` and `flow/` still rebuilds
 release 1.1's database exactly, and `eco/` holds the change: the RTL and
 testbench changes as patches applied to copies, the netlist edit, and its
-own sign-off configuration with the same limits. The release build of a
-clean checkout, `make signoff` to SIGNOFF PASS and `signoff run --release`,
-is recorded in runs/17 once it has run.
+own sign-off configuration with the same limits.
+
+Release 1.2 is commit 80cb66e. A clean checkout of it, with an empty build
+folder, rebuilt release 1.1's database byte for byte and the ECO's layout
+equal to run 16's, and `signoff run --release` on that build gave SIGNOFF
+PASS with 32 checks passed and nothing open (runs/17). The full `make
+signoff` of the same build, which adds the kit's extra DRC rules, had not
+finished when this was written, so release 1.2 is not yet signed off by
+that run.
 
 **Release 1.1 is commit 160ea89, signed off**, and stays the previous
 release (runs/14_release.rst). A clean checkout of it ran `make signoff` to
