@@ -42,6 +42,28 @@ build/signoff_release -j 6``, from 22:15 to 22:28 UTC::
 Every other check passed too (lock, rebuilt, design, size, structure, equiv,
 crossings, placement, antenna, grid, bench, parasitics, electrical, corners,
 coverage, power, macros, constrained, clocks, exceptions, sdc, rtl, mutants,
-ir). The release run leaves the kit's extra DRC rules out. The full run of
-``make signoff``, which runs them, was still going when this record was
-written.
+ir). The release run leaves the kit's extra DRC rules out.
+
+The full run
+------------
+
+``make signoff`` ended at 23:55 UTC, after 2 hours 56 minutes (176m28s),
+with exit status 0. Its ``signoff run`` (``build/signoff_full``, ``-j 8``,
+from 22:15, sharing the machine with the release run for 13 minutes)::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          11 of 11 items passed, 640 s
+    PASS  drc          3 of 3 items passed, 5699 s
+            note: density was not checked
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS disparity_estimator_eco: 32 passed; not applicable: levels, faults
+
+DRC ran the kit's 862 rules, the extra ones included, with 0 markers. The
+record check compared 22 figures with ``runs/signoff.csv`` (run 16), and all
+were equal. The project's checks on the final layout passed: loop,
+scan shift, four-state reset, utilization, clock skew, the clock rule (0 of
+7,136 segments closer than 0.42 um) and the layout difference (34 changes,
+each declared). ``make density`` measured 8 of 9 layers outside the kit's
+global rules, as on release 1.1; the layout carries no fill.

@@ -201,12 +201,12 @@ standard-cell area placed in the core.
      - 621,864 (cells)
    * - 17 release 1.2, a clean checkout of the ECO
      - 80cb66e
-     - ``signoff run --release``, SIGNOFF PASS; full ``make signoff`` running
+     - full ``make signoff`` of a clean checkout and ``signoff run --release``, SIGNOFF PASS
      - +0.2403
      - 0
      - +0.0598 (shift fast +0.0552)
      - 0 (four nets routed)
-     - 0 markers (main rules)
+     - 0 markers (main and extra rules)
      - 621,864 (cells)
 
 Each run has a record beside this table.

@@ -21,13 +21,18 @@ release 1.1's database exactly, and `eco/` holds the change: the RTL and
 testbench changes as patches applied to copies, the netlist edit, and its
 own sign-off configuration with the same limits.
 
-Release 1.2 is commit 80cb66e. A clean checkout of it, with an empty build
-folder, rebuilt release 1.1's database byte for byte and the ECO's layout
-equal to run 16's, and `signoff run --release` on that build gave SIGNOFF
-PASS with 32 checks passed and nothing open (runs/17). The full `make
-signoff` of the same build, which adds the kit's extra DRC rules, had not
-finished when this was written, so release 1.2 is not yet signed off by
-that run.
+**Release 1.2 is commit 80cb66e, signed off.** A clean checkout of it, with
+an empty build folder, rebuilt release 1.1's database byte for byte and the
+ECO's layout equal to run 16's, and ran `make signoff` to the end in
+2 hours 56 minutes (runs/17):
+
+- `signoff run` on the ECO's configuration ended in SIGNOFF PASS, with 32
+  checks passed. DRC ran the kit's main and extra rules with 0 markers.
+- The record check compared 22 figures with `runs/signoff.csv`, and all 22
+  were equal.
+- Every project check passed, the views' check and the layout difference
+  among them.
+- `signoff run --release` on the same build passed, with nothing open.
 
 **Release 1.1 is commit 160ea89, signed off**, and stays the previous
 release (runs/14_release.rst). A clean checkout of it ran `make signoff` to
@@ -57,7 +62,7 @@ commit 3e2d5b6), unless the row says otherwise. Its figures are in
 | global-route overflow | 0 | 0 | run 14 (release 1.1) flow; the ECO routes four nets only | 160ea89 |
 | static IR drop | 3% per rail | 0.12% (1.40 mV) at 64.9 mW | `signoff` ir, run 16 | 3e2d5b6 |
 | LVS | clean | pass (11 of 11) | `signoff` lvs, run 16 | 3e2d5b6 |
-| DRC (main and extra rules) | clean | 0 markers, 862 rules (7,406 s) on release 1.1; the ECO's layout is checked by the release build (runs/17); density not checked by `signoff` | `signoff` drc, run 14 (release 1.1) | 160ea89 |
+| DRC (main and extra rules) | clean | 0 markers, 862 rules (5,699 s) on the ECO's layout; density not checked by `signoff` | `signoff` drc, run 17 (release 1.2) | 80cb66e |
 | pix_clk register skew (own check) | 0.35 ns | 0.257 ns at slow, 0.139 at fast | `make final-scripts`, run 16 | 3e2d5b6 |
 | clock balance from the tree stage | ECO makes no clock edit | spread 0.279 ns after the tree, 0.266 after global route (run 14), 0.265 on the final layout (slow, flow's estimates); 0 edits by either ECO | flow logs, runs 14 and 16 | 3e2d5b6 |
 | clock nets on a non-default rule | every trunk net, 0.42 um kept | 692 clock nets (96.2 mm) and the ECO's 4 nets, leaves on the default rule; 0 of 7,136 segments closer than 0.42 um to another net | `make clock-rule` on run 16's DEF | 3e2d5b6 |
