@@ -8,12 +8,11 @@ JOBS ?= 6
 
 include flow/flow.mk
 include flow/eco.mk
-include eco/change.mk
 include scripts/scripts.mk
 include scripts/density.mk
 include flow/views.mk
 
-.PHONY: all ci cases model-test bench bench-frozen mutants early check-floorplan
+.PHONY: all ci cases model-test bench mutants early check-floorplan
 
 all: ci
 
@@ -35,13 +34,8 @@ early: place
 
 check-floorplan: flow-check
 
-# Function checks of the frozen release 1.1 RTL and bench, without coverage and mutants, which the
-# ECO's function checks run on the changed RTL
-bench-frozen:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_frozen -j $(JOBS)
-
 # Continuous integration: function, flow through global placement, early sign-off, floorplan targets
-ci: model-test bench-frozen eco-bench place early check-floorplan
+ci: model-test bench place early check-floorplan
 
 # Pictures of the final layout for runs/, reduced from the flow's final report images of the ECO variant
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/disparity_estimator/$(ECO_VARIANT)

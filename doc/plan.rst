@@ -538,6 +538,13 @@ eco-synth``) and runs the changed testbench on both netlists. A change to the
 frozen RTL rebuilds the base and breaks the edit script's expectations, and
 a change to the patch without a new edit fails the equivalence check.
 
+Since release 1.2 the change is part of ``rtl/`` and the testbench, so the
+next full build takes it in. ``eco/`` is kept as the record of the change and
+as the template of the next metal-level one, and the Makefile no longer
+includes it. A next ECO copies its targets and scripts, names its own base,
+patches and nets, and is included while its layout is the one of record.
+Release 1.2 itself is rebuilt from its own commit (80cb66e).
+
 Netlist edit
 ~~~~~~~~~~~~
 

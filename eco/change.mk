@@ -1,9 +1,15 @@
-# Functional ECO of release 1.1, on copies of the frozen RTL and bench and on its routed database
+# Release 1.2's functional ECO on release 1.1's routed database (commit 80cb66e builds it)
+#
+# Kept as the record of that metal-level change and as the template of the next one. The Makefile no
+# longer includes this file: the change is in rtl/ and tb/ since release 1.3, so the patches below no
+# longer apply to them, and the edit's net names are those of release 1.1's netlist. A next ECO copies
+# these targets, names its own base, patches and nets, and is included while it is the layout of
+# record. The layout difference below (scripts/layout_diff.py, with its -bad twin) is part of it.
 
 ECO_CHANGE_ROOT := $(patsubst %/eco/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ECO_SOURCES := $(ECO_CHANGE_ROOT)/build/eco
 ECO_PATCHES := $(sort $(wildcard $(ECO_CHANGE_ROOT)/eco/*.patch))
-ECO_CONFIG := signoff/disparity_estimator_eco.toml
+ECO_CONFIG := eco/disparity_estimator_eco.toml
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(shell $(FLOW_PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
 ECO_RTL_VARIANT := eco_rtl
 ECO_RTL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/disparity_estimator/$(ECO_RTL_VARIANT)
@@ -92,9 +98,23 @@ feco: feco-edit eco-synth
 	  echo $$hash > $(FLOW_STAMPS)/feco; \
 	fi
 
-# The worked case of the change: a configuration handshake cut by an APB reset, then an APPLY or a
-# pixel-side fetch at each APB edge after the release, on release 1.1's unit and on the changed one
-apb-cases: eco-sources
-	@mkdir -p $(ECO_SOURCES)/../scripts
-	cd $(ECO_CHANGE_ROOT) && python3 -B scripts/apb_cases.py --short-reset --outside > build/scripts/apb_cases.txt
-	@echo "apb-cases: tables in build/scripts/apb_cases.txt"
+# Final DEF of the ECO against the base DEF (in release 1.2, part of make final-scripts), each change held to the ECO's declared list
+LAYOUT_DIFF_BASE ?= $(SCRIPTS_ROOT)/build/flow/results/ihp-sg13g2/disparity_estimator/eco/6_final.def
+LAYOUT_DIFF_FINAL ?= $(FINAL_RESULTS)/6_final.def
+LAYOUT_DIFF_DECLARED ?= $(SCRIPTS_ROOT)/eco/layout_changes.txt
+
+LAYOUT_DIFF_RUN = cd $(SCRIPTS_ROOT) && $(SCRIPTS_PYTHON) scripts/layout_diff.py --base $(LAYOUT_DIFF_BASE) \
+  --declared $(LAYOUT_DIFF_DECLARED)
+
+.PHONY: layout-diff layout-diff-bad
+
+layout-diff:
+	$(LAYOUT_DIFF_RUN) --final $(LAYOUT_DIFF_FINAL) --report $(SCRIPTS_BUILD)/layout_diff.txt
+
+# u_decision/_0575_ moved by one site in a copy of the final DEF
+layout-diff-bad:
+	mkdir -p $(SCRIPTS_BUILD)
+	awk '$$1 == "-" && $$2 == "u_decision/_0575_" { $$7 += 480; found = 1 } { print } END { exit !found }' \
+	  $(LAYOUT_DIFF_FINAL) > $(SCRIPTS_BUILD)/layout_diff_bad.def
+	@$(call expect_failure,$(LAYOUT_DIFF_RUN) --final $(SCRIPTS_BUILD)/layout_diff_bad.def \
+	  --report $(SCRIPTS_BUILD)/layout_diff_bad.txt,$(SCRIPTS_BUILD)/layout_diff_bad.txt,UNDECLARED moved u_decision/_0575_)

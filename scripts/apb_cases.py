@@ -13,10 +13,10 @@ HERE = PROJECT / "scripts/sim"
 BUILD = PROJECT / "build/scripts/apb_cases"
 JOBS = 4
 
-# Release 1.1's unit, and the ECO's copy that make eco-sources patches
+# Release 1.1's unit, which make apb-cases writes by taking the change back, and the unit in rtl/
 RTL = {
-    "released": PROJECT / "rtl/apb_registers.sv",
-    "fixed": PROJECT / "build/eco/rtl/apb_registers.sv",
+    "released": PROJECT / "build/scripts/apb_cases/apb_registers_release_1_1.sv",
+    "fixed": PROJECT / "rtl/apb_registers.sv",
 }
 SYNC = {
     "exact": PROJECT / "rtl/sync_cell.sv",

@@ -121,7 +121,7 @@ final-netlist:
 # reports in build/scripts/final
 final-scripts: final-netlist
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j1 loop scan-sim xcheck utilization clock-skew \
-	  clock-rule layout-diff NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) LAYOUT_DB=$(FINAL_DB) \
+	  clock-rule NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) LAYOUT_DB=$(FINAL_DB) \
 	  LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def SCRIPTS_BUILD=$(FINAL_BUILD)
 
 # Each check uses up to four threads, so these run one after the other
@@ -131,23 +131,15 @@ scripts-checks:
 scripts-bad:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 loop-bad scan-sim-bad xcheck-bad offsets-bad
 
-# Final DEF of the ECO against the base DEF, each change held to the ECO's declared list
-LAYOUT_DIFF_BASE ?= $(SCRIPTS_ROOT)/build/flow/results/ihp-sg13g2/disparity_estimator/eco/6_final.def
-LAYOUT_DIFF_FINAL ?= $(FINAL_RESULTS)/6_final.def
-LAYOUT_DIFF_DECLARED ?= $(SCRIPTS_ROOT)/eco/layout_changes.txt
 
-LAYOUT_DIFF_RUN = cd $(SCRIPTS_ROOT) && $(SCRIPTS_PYTHON) scripts/layout_diff.py --base $(LAYOUT_DIFF_BASE) \
-  --declared $(LAYOUT_DIFF_DECLARED)
-
-.PHONY: layout-diff layout-diff-bad
-
-layout-diff:
-	$(LAYOUT_DIFF_RUN) --final $(LAYOUT_DIFF_FINAL) --report $(SCRIPTS_BUILD)/layout_diff.txt
-
-# u_decision/_0575_ moved by one site in a copy of the final DEF
-layout-diff-bad:
-	mkdir -p $(SCRIPTS_BUILD)
-	awk '$$1 == "-" && $$2 == "u_decision/_0575_" { $$7 += 480; found = 1 } { print } END { exit !found }' \
-	  $(LAYOUT_DIFF_FINAL) > $(SCRIPTS_BUILD)/layout_diff_bad.def
-	@$(call expect_failure,$(LAYOUT_DIFF_RUN) --final $(SCRIPTS_BUILD)/layout_diff_bad.def \
-	  --report $(SCRIPTS_BUILD)/layout_diff_bad.txt,$(SCRIPTS_BUILD)/layout_diff_bad.txt,UNDECLARED moved u_decision/_0575_)
+# The worked case of design review E1: a configuration handshake cut by an APB reset, then an APPLY or
+# a pixel-side fetch at each APB edge after the release, on release 1.1's unit (rtl/apb_registers.sv
+# with eco/apb_registers.patch taken back) and on the unit in rtl/
+APB_CASES_BUILD := $(SCRIPTS_ROOT)/build/scripts/apb_cases
+.PHONY: apb-cases
+apb-cases:
+	@mkdir -p $(APB_CASES_BUILD)
+	patch -R -s -F0 -o $(APB_CASES_BUILD)/apb_registers_release_1_1.sv $(SCRIPTS_ROOT)/rtl/apb_registers.sv \
+	  $(SCRIPTS_ROOT)/eco/apb_registers.patch
+	cd $(SCRIPTS_ROOT) && python3 -B scripts/apb_cases.py --short-reset --outside > build/scripts/apb_cases.txt
+	@echo "apb-cases: tables in build/scripts/apb_cases.txt"

@@ -16,10 +16,14 @@ configuration acknowledge until edge 18, as the interface specification has
 it (Configuration after an APB reset). One `sg13g2_and2_1` was added in free
 sites beside its pins, and only its three nets and one beside them were
 routed; no other cell moved or changed (runs/15 and runs/16, physical plan, Functional ECO after
-release 1.1). The frozen design in `rtl/`, `tb/` and `flow/` still rebuilds
-release 1.1's database exactly, and `eco/` holds the change: the RTL and
-testbench changes as patches applied to copies, the netlist edit, and its
-own sign-off configuration with the same limits.
+release 1.1). Release 1.2 is built from its own commit, where `rtl/`, `tb/`
+and `flow/` rebuild release 1.1's database and `eco/` applies the change.
+Since then the change is part of `rtl/apb_registers.sv` and the testbench,
+and the next full build takes it in. `eco/` stays in the repository as the
+record of that metal-level change (its patches, netlist edit, held-net
+route, declared layout changes and sign-off configuration) and as the
+template of the next one. It is not part of the build: its patches no
+longer apply to `rtl/`, and its edit names nets of release 1.1's netlist.
 
 **Release 1.2 is commit 80cb66e, signed off.** A clean checkout of it, with
 an empty build folder, rebuilt release 1.1's database byte for byte and the
@@ -127,34 +131,28 @@ The test command, which CI (`.ci/run`) calls:
 
     make ci
 
-It runs the model's self-checks, `signoff run --only lock,design,bench` on
-the frozen design (`make bench-frozen`), `signoff run --only
-lock,design,bench,coverage,mutants` on the ECO's patched copies (`make
-eco-bench`), the flow through global placement (which stops on an unconstrained endpoint,
+It runs the model's self-checks, `signoff run --only
+lock,design,bench,coverage,mutants` on the RTL and testbench (`make bench`),
+the flow through global placement (which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
 check. Other targets: `make loop`, `make scan-sim`, `make xcheck`,
 `make offsets`, `make utilization`, `make clock-skew`, `make clock-rule`,
-`make views-check`, `make layout-diff` (the ECO's final DEF against release
-1.1's, each change held to `eco/layout_changes.txt`),
+`make views-check`, `make apb-cases`,
 `make density` (the project's own checks and measurements, each with a
 `-bad` twin that shows it failing), `make flow-test` (the flow's checks on
 broken inputs).
 
-`make signoff` builds the frozen design from a clean checkout through
+`make signoff` builds the design from a clean checkout through
 synthesis, placement, the clock tree, routing, the final database and GDS and
-the timing ECO (`make eco`), which is release 1.1's layout. It then applies
-the functional ECO: the patched copies and their synthesis (`make
-eco-sources eco-synth`), the netlist edit and the route of its nets (`make
-feco-edit`), and the timing ECO's extraction, checks, fill and GDS on the
-result (`make feco`). Then it builds the views and checks them (`make views
-views-check`), runs `signoff run` in full on the ECO's configuration
-(`signoff/disparity_estimator_eco.toml`) and the project's checks on the
-final layout (`make final-scripts`: loop, scan shift, four-state reset,
-utilization, clock skew, the clock trunk rule and the layout difference on
-the netlist and DEF written from the ECO's database), and measures the GDS's
-density (`make density`). `make apb-cases` works design review case E1
-through at several clocks on both units. `make signoff SIGNOFF_ARGS=--record`
+the timing ECO (`make eco`). Then it builds the views and checks them (`make views
+views-check`), runs `signoff run` in full (`signoff/disparity_estimator.toml`)
+and the project's checks on the final layout (`make final-scripts`: loop,
+scan shift, four-state reset, utilization, clock skew and the clock trunk
+rule on the netlist and DEF written from the final database), and measures
+the GDS's density (`make density`). `make apb-cases` works design review case
+E1 through at several clocks on release 1.1's APB unit and on the present one.
+`make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. From an empty build folder it took 3 hours 32 minutes
 on 8 threads for release 1.1, most of it in `signoff run` (2 hours 4 minutes), and
 most of that DRC with the kit's extra rules (runs/14).
@@ -170,9 +168,9 @@ The design has one level, so there is no flat-timing script.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated vectors (see its README) |
 | `flow/` | constraints by mode, ORFS settings and hooks, floorplan generator |
-| `eco/` | the functional ECO after release 1.1: RTL and testbench patches, the netlist edit and its route, the declared layout changes |
+| `eco/` | release 1.2's functional ECO on release 1.1's routed database, kept as its record and as the template of the next metal-level change (not part of the build) |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations (the frozen design and the ECO) and the specification's limits |
+| `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `views/` | LEF and Liberty views of the signed-off layout, generated by `make views` |
 | `runs/` | run records and the table of runs |
