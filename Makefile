@@ -9,6 +9,9 @@ JOBS ?= 6
 include flow/flow.mk
 include flow/eco.mk
 include scripts/scripts.mk
+include scripts/cells.mk
+include scripts/boundary.mk
+include scripts/power.mk
 include scripts/density.mk
 include flow/views.mk
 

@@ -208,5 +208,14 @@ standard-cell area placed in the core.
      - 0 (four nets routed)
      - 0 markers (main and extra rules)
      - 621,864 (cells)
+   * - 18 power of release 1.2's layout, by group, unit, clock gate, SRAM and clock tree
+     - 80cb66e (layout), this record's commit (script)
+     - ``make power-report`` on run 17's sign-off power table: 64.94 mW
+     -
+     -
+     -
+     -
+     -
+     -
 
 Each run has a record beside this table.
