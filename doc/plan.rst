@@ -436,16 +436,26 @@ Clock tree
 
 Each clock gate roots a tree of its own, and the tree builder joins them
 under one root for each clock. Liberty's fanout limit of 8 binds the tree
-too, so a leaf buffer drives at most 8 registers. The trunks are
-``sg13g2_buf_16`` at most 150 um apart. Three steps follow the tree builder
-in the same stage. A ``sg13g2_buf_16`` beside the ``pix_clk`` pin drives the
+too, so a leaf buffer drives at most 8 registers. The builder places its
+buffers at most 150 um apart and makes every one of them its root buffer,
+``sg13g2_buf_16``. The steps that follow it in the same stage are listed
+here, and the sizes and the balance are derived under Clock power below. A ``sg13g2_buf_16`` beside the ``pix_clk`` pin drives the
 wire to the root, which the builder puts in the middle of the die, so that
 the chip sees one buffer input at the pin. A register that sink clustering
 leaves alone, and that the builder therefore hangs straight on a trunk net,
 gets a ``sg13g2_buf_4`` beside it, so that every register sits one leaf
 buffer below the trunk like its neighbours. Its gate is larger than the
-register's clock pin, which keeps antenna repair off the trunk. The SRAMs
-then take a tap of their own about 0.5 ns ahead of their registers. The
+register's clock pin, which keeps antenna repair off the trunk. A leaf net whose driver and registers span more than 400 um (a few
+small ``u_sequencer`` groups, whose last buffer may stand up to 1.2 mm from
+them) has its registers grouped by 150 um squares, each group behind a
+``sg13g2_buf_4`` of its own beside it, so the long wire becomes a trunk on
+the rule below. A tree buffer that the builder gave more than 8 loads (16
+on one root in release 1.3's placement) has its loads cut into runs of at
+most 8 along the net's longer side, each run behind a buffer of its own. The tree buffers are then sized and the
+register groups balanced. The SRAMs
+then take a tap of their own about 0.5 ns ahead of their registers, the
+buffers that the taps load beyond the transition limit step up, and the
+balance runs again. The
 stage ends with the register spread of each clock at the slow and fast
 corners, and the ECO adds a clock buffer only where the routed layout still
 clocks a register more than 0.30 ns ahead of the latest.
@@ -479,6 +489,234 @@ route against the 0.64 ns limit and sign-off's 0.15 ns at the typical
 corner. Twice the width would save about 20 ps on that one branch, shared by
 all the registers below it, and would take a third routing track on every
 trunk.
+
+Clock power
+~~~~~~~~~~~
+
+Release 1.2's clock network drew 16.5 mW of its 64.9 mW (a quarter, runs/18),
+and 15.7 mW of that was tree buffers, every one an ``sg13g2_buf_16``. The
+tree builder drives the last level of each H-tree and its own delay buffers
+with its root buffer, whatever buffer list it is given, so the sizes are set
+after it. A ``sg13g2_buf_16`` takes 0.082 pJ a rising edge at the typical
+corner and has 17 fF of input, against 0.020 pJ and 3.7 fF for a
+``sg13g2_buf_4``. A last-level buffer drives at most 8 register clock pins
+(2.9 fF each) within about 50 um, some 35 fF, which a ``sg13g2_buf_4`` drives
+with about 0.08 ns of transition at the slow corner.
+
+Every tree buffer therefore starts at the smallest size of its level,
+``sg13g2_buf_4`` for the last level of a tree and ``sg13g2_buf_8`` above it,
+and steps up while its output transition at the slow corner is over 0.13 ns.
+That bound keeps the register clock pins within sign-off's 0.15 ns at the
+typical corner. The trunk levels stay at ``sg13g2_buf_8`` or more to hold the
+tree's latency. With ``sg13g2_buf_4`` on every level the latency at the slow
+corner rose from 2.2 to 3.4 ns, and the 5% derate on the part of the tree
+that two registers do not share costs about 0.05 ns of setup for every
+0.5 ns of it. With the trunk levels at ``sg13g2_buf_8``, the registers see
+2.3 to 2.6 ns.
+
+Sizing moves each gated tree's latency by a different amount, since the trees
+differ in depth and load, and the register spread at the slow corner went
+from 0.28 ns to 0.34 ns in a trial on release 1.2's placement. So the groups
+are balanced again. A group is the set of registers below one clock gate, or
+below one leaf buffer of an ungated tree. Each group whose earliest register
+is more than 0.24 ns ahead of the latest register of the clock gets an
+``sg13g2_buf_2`` on its root pin (the gate's clock pin, or the leaf buffer's
+input), about 0.09 ns at the slow corner, as long as that leaves its own
+latest register no later than the clock's. Rounds go on until no group
+moves. A buffer driving a single pin beside it draws 2 to 3 uW at the full
+clock rate, so a few hundred of them cost well under a milliwatt, against the
+7 mW that the smaller tree saves.
+
+Tie cells
+~~~~~~~~~
+
+The floorplan's tie repair gives every tied pin a tie cell of its own, which
+came to 4,611 tie cells in release 1.2. From release 1.3 a tie cell
+drives up to F = 8 pins, and none of them lies further than D = 100 um from
+it, measured as the Manhattan distance from the tie's output pin to the load
+pin. The ties are shared after global placement, right after the spare groups
+go in, so the spare inputs share ties with the rest. Ties on the SRAMs' BIST
+inputs, bit masks and ``A_DLY`` are shared in the same way. The four ties
+that drive output ports (``record_data[15:12]``) stay on their own, because
+the load outside the block is not known.
+
+F comes from the Liberty. The kit's tie cells carry no limits on their output
+pins, so the library defaults apply: a maximum fanout of 8 with a fanout load
+of 1 on every input, and a maximum capacitance of 0.3 pF. The slow and the
+fast Liberty give the same values, so F = 8 at both corners. The capacitance
+alone would allow 25 loads of the largest tied pin.
+
+D is bounded twice. For the capacitance, a tie with F loads that are all
+within D has at most F x D of wire, since no tree over those pins is longer
+than the star from the tie. With the flow's wire estimate of 0.1693 fF/um
+(fitted to the extracted slow corner) this gives D <= (0.3 pF / F - C_pin) /
+0.1693 fF/um, where C_pin is the largest tied pin, the SRAM's
+``A_BIST_ADDR[6]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - largest tied pin
+     - D from capacitance
+   * - slow (1.08 V, 125 C)
+     - 11.97 fF
+     - 150.8 um
+   * - fast (1.32 V, -40 C, SRAMs at -55 C)
+     - 10.19 fF
+     - 161.3 um
+
+With Metal5's 0.2009 fF/um throughout, the bounds would be 127 and 136 um.
+
+The antenna rule gives the tighter bound. The tie's output diffusion
+(0.3927 um2 on the high tie, 0.2992 um2 on the low one) lies above the
+technology's step at 0.16 um2, so a gate that is already joined to the tie may
+carry a cumulative ratio of 7,854 or 5,984, where a free gate gets 200. The
+risk is therefore a load's own branch, which the router may take up to a
+higher layer before it meets the tie's wiring. We bound that branch by D at
+the minimum width of 0.20 um on Metal2 to Metal5 and ask that the pin's
+remaining ratio covers it, D x 0.20 um <= (200 - own ratio) x gate area. The
+own ratio is the cell's ``ANTENNAMAXAREACAR``. The tightest tied pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - gate area (um2)
+     - own ratio
+     - D from antenna
+   * - ``sg13g2_dfrbpq_1`` D (synchronizer first stages)
+     - 0.1092
+     - 0
+     - 109.2 um
+   * - SRAM ``A_BIST_ADDR[5]``
+     - 0.2009
+     - 68.9
+     - 131.6 um
+   * - spare ``sg13g2_and2_1`` A
+     - 0.1924
+     - 0
+     - 192.4 um
+
+A whole tie net, joined to its tie, would allow 5,984 x 0.1092 / 0.20 =
+3,267 um, and the via rule (ratio 20 on 0.0361 um2 cuts) allows 60 vias on the
+smallest gate, so neither of these binds. D = 109 um from the antenna rule,
+and we round it down to 100 um. The rule does not depend on the corner. The
+tie cell has no timing arc, so no slew limit applies to its net.
+
+The ties are placed before legalisation, which moved a newly placed tie by
+8 um in the median and by up to 31 um on release 1.2's placement. The clock
+tree and the repairs after it move cells again, most of all the hold buffers
+at the SRAM inputs, where many of the tied pins are. Groups are therefore
+built 40 um inside D, and every pin lies within 60 um of its tie's planned
+place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - ``TIE_MAX_FANOUT``
+     - 8
+   * - ``TIE_MAX_DISTANCE``
+     - 100 um
+   * - ``TIE_DISTANCE_MARGIN``
+     - 40 um
+
+On the placed database of release 1.3, right after the sharing (the final
+layout's figures are in the run records):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - release 1.2
+     - release 1.3, placed
+   * - tie cells
+     - 4,611
+     - 943 (4 of them on output ports)
+   * - tied pins
+     - 4,607
+     - 6,479 (1,872 of them spare inputs)
+   * - largest fanout
+     - 1
+     - 8
+   * - farthest pin
+     - 105.2 um (final layout)
+     - 61.2 um
+
+Spare groups
+~~~~~~~~~~~~
+
+The core is divided into 150 um squares from its lower left corner, and
+every square with at least a quarter of its area free gets one spare group.
+Free means on a row, at least 40 um from every SRAM and outside hard placement
+blockages. With a quarter, the strips between the window SRAM halos and the
+centre rows, where the bank slices sit, get groups of their own, and the
+store channels beside the SRAM column get two. That gives 72 groups: 14 in
+each of the five lines of squares, and two more in the store channels. A
+group is placed in one row at its square's centre, or at the free place
+nearest to it, and detailed placement then legalises it. Its cells moved by
+4 um in the median and 21 um at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - area (um2)
+     - typical leakage (pW)
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 10.89
+     - 160.6
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 10.89
+     - 165.9
+   * - ``sg13g2_inv_2``
+     - 2
+     - 7.26
+     - 126.0
+   * - ``sg13g2_and2_1``
+     - 1
+     - 9.07
+     - 137.6
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - 246.3
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+     - 114.5
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+     - 126.6
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.50
+     - 720.8
+   * - group
+     - 11
+     - 166.9
+     - 2,250.7
+
+The 72 groups take 12,019 um2, 2.4% of the cells at global placement, and
+0.16 uW of leakage at the typical corner. Shared ties save more than that:
+3,740 fewer tie cells, 27,000 um2 of them.
+
+Every input of a group is tied low, so the flop sits in reset with its clock,
+data, scan data and scan enable low, and every output is left open. The
+groups are added after the chains are stitched, so no spare flop is on a
+chain, and none is on a clock net. The gates are set ``dont_touch``. The flop
+is not, since the clock tree builder stops on a ``dont_touch`` flop. Each
+cell is named after its square, for example ``spare_x3y2_nand2_1`` in column
+3 and line 2 counted from the lower left.
+
+``make tie-spare-check`` holds the final layout to F and D, to the content of
+every group and to its wiring.
 
 Outline and RTL freeze
 ----------------------
@@ -598,13 +836,6 @@ and the settled decode and its output to the two loads, on Metal1 to Metal4
 and Via1 to Via3 as this ECO's route used them, with every base layer
 unchanged.
 
-The next full build will carry spare groups, one in every 150 um square of
-the standard-cell area outside the SRAM halos, about 60 groups. A group
-holds two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2``,
-one each of ``sg13g2_and2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and
-``sg13g2_o21ai_1``, and one ``sg13g2_sdfrbpq_1``, with the gates' inputs on
-one tie cell. That is 166.9 um2 and 2.25 nW of typical leakage per group,
-about 10,000 um2 (1.6% of today's cell area) and 0.14 uW in all, against
-64.9 mW for the block. They are placed after global placement with their
-inputs tied and ``dont_touch`` set on the gates. The flop is left free,
-since a fixed flop stops the clock tree builder.
+Release 1.2 had no spare cells. From release 1.3 on the layout carries
+spare groups (Spare groups, under Flow), so a change of this size can be made
+in the metal layers alone.

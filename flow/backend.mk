@@ -27,6 +27,16 @@ export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export CLOCK_PORT_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_LOAD_BUFFER = sg13g2_buf_4
 export CLOCK_PIN_SLEW = 0.13
+export CLOCK_LEAF_SPAN = 400
+export CLOCK_LEAF_CLUSTER = 150
+
+# Clock buffer sizes and balance, derived in the physical plan (Clock power)
+export CLOCK_BUFFER_SIZES = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_TRUNK_MIN_SIZE = sg13g2_buf_8
+export CLOCK_BUFFER_SLEW = 0.13
+export CLOCK_BALANCE_SPREAD = 0.24
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_2
+export CLOCK_BALANCE_STEP = 0.09
 
 # Timing repair after the tree and at global route, at both corners
 # The estimates take the slow corner's wire capacitance, so the fast corner's hold gets more margin.

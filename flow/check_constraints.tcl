@@ -27,7 +27,8 @@ estimate_parasitics -placement
 
 # Unconstrained endpoints, unclocked registers, loops
 # The resets, and outside shift the scan ports, are bounded by set_max_delay alone. Those ports may
-# lack a port delay, and so may the endpoints that only they reach.
+# lack a port delay, and so may the endpoints that only they reach. The only unclocked registers
+# allowed are the spare flops.
 set bounded_ports {pix_rst_n apb_presetn}
 if {$mode ne "shift"} {
   foreach index {0 1 2 3 4 5 6 7} {
@@ -43,8 +44,14 @@ foreach line $findings {
   set item [string trim $line]
   if {[string match "Warning:*" $line]} {
     set section $line
-    if {![string match "*ports missing set_*_delay*" $line] && ![string match "*unconstrained endpoints*" $line]} {
+    if {![string match "*ports missing set_*_delay*" $line] && ![string match "*unconstrained endpoints*" $line] \
+        && ![string match "*unclocked register/latch pins*" $line]} {
       lappend faults $line
+    }
+  } elseif {[string match "*unclocked register/latch pins*" $section]} {
+    # Spare flops hold their clock pin low and sit in reset
+    if {![string match "spare_*/CLK" $item]} {
+      lappend faults "$section $item"
     }
   } elseif {[string match "*ports missing*" $section]} {
     if {$item ni $bounded_ports} {

@@ -61,7 +61,17 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+
+# Spare groups and shared ties, derived in the physical plan
+export SPARE_GRID_PITCH = 150
+export SPARE_SRAM_HALO = 40
+export TIE_MAX_FANOUT = 8
+export TIE_MAX_DISTANCE = 100
+export TIE_DISTANCE_MARGIN = 40
+# The platform's tie settings are dropped after the floorplan stage, so these carry them on
+export TIE_HIGH_CELL_AND_PORT = $(TIEHI_CELL_AND_PORT)
+export TIE_LOW_CELL_AND_PORT = $(TIELO_CELL_AND_PORT)
 
 # Later stages
 include $(FLOW_DIR)/backend.mk

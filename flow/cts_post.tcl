@@ -49,6 +49,31 @@ proc ::clock_net_loads {net} {
   return [list $nodes $registers]
 }
 
+# A buffer at the centre of some clock pins, which it then drives on a net of its own
+proc ::clock_pins_behind {iterms master buffer_name net_name} {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x / [llength $iterms]}]
+    set y [expr {$y + $inst_y / [llength $iterms]}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $buffer_name]
+  set new_net [odb::dbNet_create $block $net_name]
+  $new_net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Registers on trunk nets
 # Where the sink clustering leaves a lone register, the tree builder hangs it straight on the trunk
 # net above the leaf buffers, a leaf buffer ahead of its neighbours and up to 400 um from the trunk
@@ -90,32 +115,103 @@ foreach pin [sta::all_registers -clock_pins] {
 set branch 0
 dict for {net_name pins} $slow_pins {
   set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
-  set net [[lindex $iterms 0] getNet]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    set x [expr {$x + $inst_x / [llength $iterms]}]
-    set y [expr {$y + $inst_y / [llength $iterms]}]
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] "clock_branch_buffer_$branch"]
-  set branch_net [odb::dbNet_create $block "clock_branch_$branch"]
-  $branch_net setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $branch_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  ::clock_pins_behind $iterms $::env(SRAM_CLOCK_BUFFER) clock_branch_buffer_$branch clock_branch_$branch
   puts "cts_post: [llength $iterms] clock pins of $net_name behind clock_branch_buffer_$branch"
   incr branch
+}
+
+# Long leaf nets
+# The tree builder stops splitting a small gated tree once it has eight sinks or fewer, wherever
+# they lie, and its last buffer may stand far from them, so a few u_sequencer leaf nets ran up to
+# 1.2 mm. A leaf net whose driver and registers span more than CLOCK_LEAF_SPAN has its registers
+# grouped by CLOCK_LEAF_CLUSTER squares, and each group gets a buffer of its own beside it, so the
+# long wire becomes a trunk net on the rule and every leaf stays local.
+set leaf_span [expr {round($::env(CLOCK_LEAF_SPAN) * $micron)}]
+set leaf_cluster [expr {round($::env(CLOCK_LEAF_CLUSTER) * $micron)}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [::clock_net_loads $net] nodes registers
+  if {$nodes || ![llength $registers]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set xs [lmap inst [concat $driver [lmap iterm $registers {$iterm getInst}]] {lindex [$inst getLocation] 0}]
+  set ys [lmap inst [concat $driver [lmap iterm $registers {$iterm getInst}]] {lindex [$inst getLocation] 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $leaf_span} {
+    continue
+  }
+  set clusters [dict create]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend clusters "[expr {$x / $leaf_cluster}] [expr {$y / $leaf_cluster}]" $iterm
+  }
+  dict for {key iterms} $clusters {
+    ::clock_pins_behind $iterms $::env(CLOCK_TRUNK_LOAD_BUFFER) clock_leaf_buffer_$split clock_leaf_$split
+    incr split
+  }
+  puts [format "cts_post: leaf net %s over %.0f um, %d registers in %d groups" [$net getName] \
+    [expr {$span / double($micron)}] [llength $registers] [dict size $clusters]]
+}
+
+# Clock fanout
+# Now and then the tree builder hangs more than the fanout limit of 8 on one tree buffer (16 last-level
+# buffers on one root in this placement). The loads of such a net are sorted along its longer side
+# and cut into runs of at most 8, and each run gets a buffer at its centre, sized with the tree below.
+set clock_fanout 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} {
+    continue
+  }
+  set places [lmap iterm $loads {concat [[$iterm getInst] getLocation] [list $iterm]}]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set places [lsort -integer -index $axis $places]
+  set runs [expr {([llength $places] + 7) / 8}]
+  set size [expr {([llength $places] + $runs - 1) / $runs}]
+  for {set first 0} {$first < [llength $places]} {incr first $size} {
+    set run [lmap place [lrange $places $first [expr {$first + $size - 1}]] {lindex $place 2}]
+    ::clock_pins_behind $run $::env(SRAM_CLOCK_BUFFER) clock_fanout_buffer_$clock_fanout clock_fanout_$clock_fanout
+    incr clock_fanout
+  }
+  puts "cts_post: [llength $loads] loads on [$net getName], now behind $runs buffers"
 }
 global_connect
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/clock_sizing.tcl
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/clock_balance.tcl
+
 source $::env(FLOW_DIR)/sram_clock.tcl
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/clock_sizing.tcl
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/clock_balance.tcl
 
 # Clock trunk rule
 # Every clock net above the leaves, from the port to the leaf buffers and clock gates, takes twice

@@ -6,7 +6,7 @@ ECO_INPUTS := $(FLOW_ROOT)/flow/eco.mk $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/fl
   $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco_timing.tcl \
   $(FLOW_ROOT)/flow/clock_report.tcl $(FLOW_ROOT)/flow/clock_arrival.tcl \
   $(wildcard $(FLOW_ROOT)/flow/*.sdc)
-ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUNDS=5 \
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUNDS=5 ECO_SETUP_TARGET=0.22 \
   ECO_BALANCE_BUFFER=sg13g2_buf_4 ECO_CLOCK_SPREAD=0.30 \
   ECO_SDC=$(FLOW_ROOT)/flow/disparity_estimator_func.sdc
 

@@ -153,7 +153,7 @@ while {(![::eco_clean $figures] || [llength $early]) && $round < $::env(ECO_ROUN
 
   # Margins cover the estimates of changed nets, which read up to half the routed capacitance on long nets.
   repair_design -slew_margin 20 -cap_margin 20 -verbose
-  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_TARGET) + 0.05}] -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
   foreach pass {1 2} {
     set repaired [::eco_figures]
@@ -216,11 +216,15 @@ while {(![::eco_clean $figures] || [llength $early]) && $round < $::env(ECO_ROUN
   }
   flush $changes
 
-  # A round that improves neither the total slack nor the electrical count ends the repairs.
+  # A round that improves neither the total slack, nor the setup slack short of the target, nor the
+  # electrical count ends the repairs.
   set gain 0.0
   foreach {corner side} {slow max slow min typ min fast min} {
     set gain [expr {$gain + [lindex [dict get $figures $corner $side] 1] - [lindex [dict get $previous $corner $side] 1]}]
   }
+  set target $::env(ECO_SETUP_TARGET)
+  set gain [expr {$gain + min([lindex [dict get $figures slow max] 0], $target) \
+    - min([lindex [dict get $previous slow max] 0], $target)}]
   set fewer 0
   foreach check {slew capacitance fanout} {
     incr fewer [expr {[dict get $previous $check] - [dict get $figures $check]}]

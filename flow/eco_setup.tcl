@@ -94,7 +94,12 @@ proc ::eco_summary {figures} {
   return [join $words ", "]
 }
 
+# Clean means no violation anywhere, and setup at the slow corner at least ECO_SETUP_TARGET, the margin
+# that the block keeps for its release
 proc ::eco_clean {figures} {
+  if {[lindex [dict get $figures slow max] 0] < $::env(ECO_SETUP_TARGET)} {
+    return 0
+  }
   foreach corner {slow typ fast} {
     foreach side {max min} {
       if {[lindex [dict get $figures $corner $side] 0] < 0} {

@@ -35,11 +35,13 @@ FLOORPLAN_INPUTS := $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/make_tracks.tc
   $(FLOW_ROOT)/flow/fastroute.tcl $(FLOW_ROOT)/flow/floorplan_post.tcl $(FLOW_ROOT)/flow/scan_replace.tcl \
   $(FLOW_ROOT)/flow/place_pins.tcl $(FLOW_ROOT)/flow/place_macros.tcl $(FLOW_ROOT)/flow/cut_rows.tcl \
   $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/check_supply.tcl $(FLOW_ROOT)/flow/floorplan_sdc.tcl
-PLACE_INPUTS := $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/check_supply.tcl \
+PLACE_INPUTS := $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/place_post.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl \
+  $(FLOW_ROOT)/flow/spare_cells.tcl $(FLOW_ROOT)/flow/tie_share.tcl $(FLOW_ROOT)/flow/check_supply.tcl \
   $(FLOW_ROOT)/flow/check_constraints.tcl
 PLACE_REPAIR_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/place_repair_pre.tcl \
   $(FLOW_ROOT)/flow/sram_latency.tcl $(FLOW_ROOT)/flow/layer_rc.tcl
 CTS_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \
+  $(FLOW_ROOT)/flow/clock_sizing.tcl $(FLOW_ROOT)/flow/clock_balance.tcl \
   $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/clock_arrival.tcl
 GRT_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/grt_post.tcl
 ROUTE_INPUTS := $(FLOW_ROOT)/flow/backend.mk
@@ -204,7 +206,9 @@ signoff: eco
 	@rc=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views || rc=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check || rc=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) boundary-compare boundary-compare-bad || rc=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run || rc=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-report power-report-bad || rc=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-scripts || rc=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) density || rc=1; \
 	exit $$rc

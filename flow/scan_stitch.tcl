@@ -211,4 +211,3 @@ close $report
 close $order
 global_connect
 puts "scan_stitch: [llength $chains] chains, [expr {[llength $apb_flops] + [llength $pixel_flops]}] flops"
-source $::env(FLOW_DIR)/check_supply.tcl

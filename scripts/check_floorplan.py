@@ -112,7 +112,9 @@ def check_pins(checker, block, geometry):
 
 
 def check_scan(checker, block, first_stage):
-    flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?dfrbpq?_\d$", inst.getMaster().getName())]
+    # Spare flops stay out of the chains
+    flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?dfrbpq?_\d$", inst.getMaster().getName())
+             and not inst.getName().startswith("spare_")]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
     stray = [name for name in plain if not re.search(first_stage, name)]
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf")]

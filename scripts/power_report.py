@@ -275,6 +275,9 @@ def trace_clocks(design, cells, clocks):
             nets[net] = (clock, gate)
             for inst, pin in design.loads[net]:
                 master, kind = design.insts[inst]
+                # Antenna diodes on clock nets are physical cells, not part of the tree
+                if kind.startswith(PHYSICAL):
+                    continue
                 cell = cells.get(master)
                 if kind != "BLOCK" and cell is None:
                     raise CheckError(f"{plain(inst)} ({master}) on clock net {plain(net)} has no Liberty cell")

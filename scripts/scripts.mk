@@ -117,11 +117,13 @@ final-netlist:
 	if cmp -s $(FINAL_NETLIST).new $(FINAL_NETLIST); then rm $(FINAL_NETLIST).new; \
 	else mv $(FINAL_NETLIST).new $(FINAL_NETLIST); fi
 
-# Loop, scan shift, four-state reset, utilization, clock skew and the clock rule on the final layout;
+# Loop, scan shift, four-state reset, utilization, clock skew, the clock rule, ties and spares and the
+# density of u_current's register array on the final layout;
 # reports in build/scripts/final
 final-scripts: final-netlist
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j1 loop scan-sim xcheck utilization clock-skew \
-	  clock-rule NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) LAYOUT_DB=$(FINAL_DB) \
+	  clock-rule tie-spare-check cell-density tie-spare-check-bad cell-density-bad \
+	  NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) LAYOUT_DB=$(FINAL_DB) \
 	  LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def SCRIPTS_BUILD=$(FINAL_BUILD)
 
 # Each check uses up to four threads, so these run one after the other

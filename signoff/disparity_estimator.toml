@@ -90,3 +90,8 @@ scheme = "other"
 from = ["pix_rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in scan shift, and the resets are held inactive by the tester"
+
+# Power at the workload's activity, 10% under release 1.2's 64.94 mW
+[[goal]]
+figure = "power_mw"
+max = 58.4
