@@ -19,4 +19,25 @@ foreach lib [[ord::get_db] getLibs] {
 foreach inst [$block getInsts] {
   puts $stream [format "inst\t%s\t%s\t%s" [$inst getName] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+
+# Loads of each tie cell, as the floorplan counts them: input pins and ports, the spare cells' inputs left out
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+        incr loads
+      }
+    }
+    incr loads [llength [$net getBTerms]]
+  }
+  puts $stream [format "tie\t%s\t%d" [$inst getName] $loads]
+}
 close $stream

@@ -34,6 +34,7 @@ def read_table(path):
     core = None
     masters = {}
     instances = []
+    tie_loads = {}
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "core":
@@ -42,9 +43,11 @@ def read_table(path):
             masters[fields[1]] = {"type": fields[2], "sequential": fields[3] == "1", "area": float(fields[4])}
         elif fields[0] == "inst":
             instances.append((fields[1].replace("\\", ""), fields[2], fields[3]))
+        elif fields[0] == "tie":
+            tie_loads[fields[1].replace("\\", "")] = int(fields[2])
     if core is None or not instances:
         raise CheckError(f"{path} holds no core or no instances")
-    return core, masters, instances
+    return core, masters, instances, tie_loads
 
 
 def left_out_group(master, kind):
@@ -73,7 +76,7 @@ def body(report, args):
     seconds = run(["openroad", "-no_init", "-threads", "2", "-exit", ROOT / "scripts/layout_cells.tcl"],
                   Path(args.build) / "layout_cells.log", args.timeout,
                   env={**os.environ, "LAYOUT_DB": str(database), "LAYOUT_TABLE": str(table)})
-    core, masters, instances = read_table(need_file(table, "instance table"))
+    core, masters, instances, tie_loads = read_table(need_file(table, "instance table"))
     synthesized = netlist_names(netlist)
     report.say(f"read in {seconds:.0f} s: {len(instances)} instances, {len(synthesized)} in the netlist")
 
@@ -108,8 +111,12 @@ def body(report, args):
                 counted["other synthesized cells"][0] += 1
                 counted["other synthesized cells"][1] += area
         elif master_name in TIES:
-            counted["tie cells, one per load"][0] += 1
-            counted["tie cells, one per load"][1] += area
+            # Shared ties count once for each load, as the floorplan sized the outline; a tie of the
+            # spare groups alone counts nothing
+            if name not in tie_loads:
+                raise CheckError(f"tie cell {name} has no load count in {table}")
+            counted["tie cells, one per load"][0] += tie_loads[name]
+            counted["tie cells, one per load"][1] += tie_loads[name] * area
         else:
             left_out[group][0] += 1
             left_out[group][1] += area
@@ -125,8 +132,9 @@ def body(report, args):
 
     report.say()
     report.say("Counted: instances of the synthesized netlist by name, at their final size, every flip-flop at its")
-    report.say("scan flip-flop's area, and the tie cells that the floorplan gave each tied pin. Left out: every other")
-    report.say("instance, which timing repair, the clock tree, hold fixing, antenna repair or fill added.")
+    report.say("scan flip-flop's area, and a tie cell for each tied pin outside the spare cells, as the floorplan gave")
+    report.say("them. Left out: every other instance, which the spare groups, timing repair, the clock tree, hold")
+    report.say("fixing, antenna repair or fill added.")
     report.say()
     report.say(f"{'group':<36}{'cells':>8}{'area_um2':>14}")
     for group, (count, area) in counted.items():
