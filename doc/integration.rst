@@ -5,17 +5,24 @@ Integration notes
 placed between the frame-memory reader (south edge) and the view renderer
 (north edge), with APB, clocks, resets and test on the west edge. This page is
 for the chip team. It tells how to place, connect, time and test the block
-from its views, without reading the flow. Its figures are those of release
-1.2's layout (run 16) and its views. The port list and the register map are
-in the interface specification.
+from its views, without reading the flow. Its figures are those of the
+rebuilt layout of release 1.3's flow (run 19) and its views. The port list
+and the register map are in the interface specification.
 
-Release 1.2 is release 1.1's layout with one gate added by a functional ECO
-inside ``apb_registers``: the APB side now ignores the configuration
-acknowledge until edge 18 after an APB reset, as the interface specification
-has it (Configuration after an APB reset). Nothing changed at the boundary.
-The LEF is the same file, the clock insertion below is the same to the
-picosecond, and every Liberty figure moved by at most 1.6 ps. A chip that
-integrated release 1.1 needs only the new Liberty files and netlists.
+Release 1.3 is a new layout of the same design: release 1.2's change to the
+APB side is in the RTL, the clock tree is built from smaller buffers and
+balanced again, tie cells are shared, and 72 spare groups are placed. The
+outline and every pin are those of release 1.2 (``make boundary-compare``).
+Everything else at the boundary must be taken from the new views:
+
+* the LEF differs only in the antenna areas of 33 pins;
+* the ``pix_clk`` insertion is about 0.3 ns longer at the slow corner
+  (Clocks, below), and ``apb_pclk``'s about 0.1 ns;
+* the pin timing arcs moved by up to 0.89 ns at the slow corner (setup of
+  ``apb_paddr[2]``, whose budget is 10 ns) and up to 0.31 ns at the fast
+  corner, because every register and buffer near the pins was placed anew;
+  each still meets the port budgets of the specification;
+* power at the workload is 57.49 mW, against 64.94 mW (Power, below).
 
 Views
 -----
@@ -246,49 +253,59 @@ the block's clock pins by the insertion below, read from the Liberty models
      - register arrivals, mean (ns)
    * - ``pix_clk``
      - slow
-     - 1.434 / 2.093
-     - 1.983
+     - 1.615 / 2.428
+     - 2.247
    * - ``pix_clk``
      - typical
-     - 0.930 / 1.352
+     - 1.018 / 1.533
      -
    * - ``pix_clk``
      - fast
-     - 0.654 / 0.949
-     - 0.925
+     - 0.687 / 1.039
+     - 1.008
    * - ``apb_pclk``
      - slow
-     - 0.992 / 1.075
-     - 1.135
+     - 1.036 / 1.154
+     - 1.163
    * - ``apb_pclk``
      - typical
-     - 0.634 / 0.688
+     - 0.648 / 0.722
      -
    * - ``apb_pclk``
      - fast
-     - 0.428 / 0.467
-     - 0.502
+     - 0.429 / 0.484
+     - 0.499
 
 The models' minimum includes the clock pins of the SRAMs, which the tree
 reaches before the registers. It leaves out the clock gates, about half of
 which see the edge earlier still. The register mean is the arrival that the
 port budgets count from, measured by ``make clock-skew`` on the final layout
-at the slow and fast corners (4,357 ``pix_clk`` registers, spread 0.257 ns at
-slow and 0.139 ns at fast; 420 ``apb_pclk`` registers, spread 0.083 ns and
-0.041 ns).
+at the slow and fast corners (4,357 ``pix_clk`` registers, spread 0.283 ns at
+slow and 0.142 ns at fast; 420 ``apb_pclk`` registers, spread 0.114 ns and
+0.055 ns). Against release 1.2 the ``pix_clk`` insertion is about 0.3 ns
+longer at the slow corner and 0.09 ns at the fast one, because the tree is
+built from smaller buffers.
 
 The ``pix_clk`` tree starts at a ``sg13g2_buf_16`` beside the pin. Every
-clock net above the leaves, 692 nets in all, is routed on a non-default rule
-of minimum width and twice the minimum spacing (0.42 um on Metal2 to
-Metal5), and the leaf nets on the default rule. The block was not analysed
-for crosstalk, and the rule is what keeps the clock's coupling down instead.
+clock net above the leaves but one, 869 nets and 102.8 mm in all, is routed
+on a non-default rule of minimum width and twice the minimum spacing
+(0.42 um on Metal2 to Metal5), and the leaf nets on the default rule. The one
+exception is a net in ``u_sequencer`` that the final timing ECO split (see
+the README's open items). The block was not analysed for crosstalk, and the
+rule is what keeps the clock's coupling down instead.
 
 The SRAMs are clocked ahead of their registers on purpose, so that their
 read data has more of the cycle. Their clock pins see the edge
-0.462 to 0.573 ns before the registers that they feed at the slow corner,
-and 0.195 to 0.243 ns before at the fast corner.
+0.438 to 0.637 ns before the registers that they feed at the slow corner,
+and 0.191 to 0.275 ns before at the fast corner.
 This is inside the block and needs nothing from the chip, but a top that
 times the block flat will see it.
+
+The block carries 72 spare groups (``spare_x*y*_*``: two NAND2, two NOR2,
+two inverters, an AND2, a MUX2, an A21OI, an O21AI and a scan flop each,
+inputs tied low, outputs open), one in every 150 um square of the
+standard-cell area, for metal-only changes of the block's own logic. They
+are on no scan chain and no clock net, and the timing models do not see them.
 
 Boundary conditions
 -------------------

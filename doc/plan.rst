@@ -643,7 +643,7 @@ layout's figures are in the run records):
      - 8
    * - farthest pin
      - 105.2 um (final layout)
-     - 61.2 um
+     - 61.2 um (93.3 um on the final layout of run 19)
 
 Spare groups
 ~~~~~~~~~~~~

@@ -117,3 +117,170 @@ the flow before the run of record:
   (``u_sequencer/block_clk``): six registers close together, with their last
   buffer far away. The split counted only the registers' span, and now counts
   the driver too.
+
+The run of record
+-----------------
+
+The working build ran the flow of commit e152e98 from synthesis (the
+placement stage after its tie fix, the rest from the tree stage on) in 1 hour
+40 minutes on 8 threads, then ``make views``, ``make views-commit`` and ``make
+signoff SIGNOFF_ARGS=--record``.
+
+Placement put in 72 spare groups (792 cells, 12,019 um2) and shared the ties::
+
+    spare_cells: 72 groups, 792 cells, 12018.6 um2
+    tie_share: 4683 ties before, 943 after (4 on ports), 6479 pins, worst fanout 8, worst distance 61.2 um
+
+The tree stage split seven long ``u_sequencer`` leaf nets (433 to 1,240 um
+of driver and registers) and one root with 16 loads, sized 1,585 tree
+buffers (908 ``sg13g2_buf_4``, 668 ``sg13g2_buf_8``, 9 ``sg13g2_buf_16``)
+and put 191 delay buffers at group roots, 114 before the SRAM taps and 77
+after::
+
+    clock_balance: cts pix_clk 4357 registers, slow 2.272 to 2.555 spread 0.283, fast 0.984 to 1.130 spread 0.146 ns
+    clock_balance: grt pix_clk 4357 registers, slow 2.354 to 2.653 spread 0.300, fast 1.037 to 1.206 spread 0.169 ns
+
+Flow timing, func mode, setup at slow and hold at fast (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.2 (run 17)
+     - run 19
+   * - placement (ideal clocks)
+     - +0.035 / +0.100
+     - -0.039 / +0.104
+   * - clock tree
+     - +0.138 / +0.080
+     - +0.202 / +0.076
+   * - global route (overflow 0 in both)
+     - +0.136 / +0.080
+     - +0.131 / +0.069
+
+The ECO's extraction read +0.111 ns of setup at the slow corner, on one path
+from ``u_current/slot_q`` (its group delayed by two balance buffers) through
+an eight-deep fanout tree to ``u_bank2/current_q[29]``, 0.09 ns below the
+next. Three rounds followed::
+
+    eco: round 0, setup slow 0.111/0.000, hold slow 0.098/0.000, hold typ 0.051/0.000, hold fast 0.021/0.000, slew 4 cap 0 fanout 0
+    eco: round 1: setup slow 0.214/0.000, ..., hold fast 0.021/0.000, slew 2 cap 0 fanout 1, 11 cells added, 21 resized, 21 nets rerouted, 0 DRC markers, 0 antenna nets, 1957 s
+    eco: round 2: setup slow 0.313/0.000, ..., hold fast 0.021/0.000, slew 0 cap 0 fanout 1, 2 cells added, 4 resized, 4 nets rerouted, 0 DRC markers, 0 antenna nets, 500 s
+    eco: round 3: setup slow 0.313/0.000, ..., hold fast 0.017/0.000, slew 0 cap 0 fanout 1, 0 cells added, 0 resized, 0 nets rerouted, 0 DRC markers, 0 antenna nets, 339 s
+
+The remaining fanout violation is ``clkbuf_3_4_1_pix_clk_regs``, whose 11
+loads are 7 balance buffers and 4 antenna diodes; sign-off leaves the diodes
+aside and passes it, the ECO counts them. At round 0 the register spread was
+0.302 ns, over the ECO's 0.30 ns guard, and the ECO gave six ``u_sequencer``
+registers a ``sg13g2_buf_4`` each on their clock pins. That is the one clock
+net above the leaves that is off the trunk rule, and ``make clock-rule``
+fails on it (``signoff/pending``).
+
+``make signoff SIGNOFF_ARGS=--record`` on that layout: SIGNOFF PASS, 30
+checks passed (frozen, levels and faults not applicable; record wrote 20
+figures to ``runs/signoff.csv``), DRC on the kit's main and extra rules 0
+markers in 6,383 s, the power goal met. Against release 1.2 (runs/17, the
+same checks of its clean build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 17)
+     - run 19
+   * - power at the workload (mW)
+     - 64.94
+     - 57.49
+   * - macros / sequential / clock network / combinational (mW)
+     - 21.54 / 16.68 / 16.54 / 10.18
+     - 21.54 / 16.60 / 9.13 / 10.23
+   * - internal / switching / leakage (mW)
+     - 51.29 / 13.64 / 0.010
+     - 44.87 / 12.62 / 0.008
+   * - func setup slow / typ / fast (ns)
+     - +0.2403 / +1.4200 / +1.9280
+     - +0.3130 / +1.3438 / +1.8898
+   * - func hold slow / typ / fast (ns)
+     - +0.2108 / +0.1189 / +0.0598
+     - +0.0862 / +0.0489 / +0.0169
+   * - shift setup slow / hold fast (ns)
+     - +4.2748 / +0.0552
+     - +4.4685 / +0.0169
+   * - placed cells
+     - 34,038
+     - 31,355 (943 ties, 792 spare cells)
+   * - cell area (um2)
+     - 621,864
+     - 564,817 (6,844 ties, 12,019 spares)
+   * - tie cells
+     - 4,611
+     - 943
+   * - wire (um) / vias
+     - 1,675,140 / 220,162
+     - 1,648,788 / 222,785
+   * - IR drop
+     - 0.116% (1.40 mV)
+     - 0.147% (1.76 mV)
+   * - pix_clk latency (sign-off's mean, slow)
+     - 2.018 ns
+     - 2.301 ns
+   * - clock skew / port skew (sign-off, ns)
+     - 0.265 / 0.095
+     - 0.284 / 0.095
+   * - worst register clock pin transition (typical)
+     - 121.5 ps
+     - 80.5 ps
+   * - pix_clk register spread slow / fast (make clock-skew)
+     - 0.257 / 0.139
+     - 0.283 / 0.142
+   * - u_current line net box cover (make cell-density)
+     - 90.3%
+     - 78.7%
+   * - longest leaf clock net
+     - 1,178 um
+     - 421 um
+   * - clock nets on the trunk rule
+     - 692 (and the ECO's 4)
+     - 869 of 870
+   * - workload energy (nJ)
+     - 23,333
+     - 20,657
+
+Each change against the report line that was its reason (runs/18), its
+estimate and its measured saving, power in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason (runs/18)
+     - estimate
+     - measured
+   * - clock tree buffers sized by load and transition, groups balanced
+     - tree buffers and inverters, 1,797 cells, 14.39 mW, every one
+       ``sg13g2_buf_16``
+     - 7.9 less in the clock network (trial at the tree stage, last row of
+       the first table)
+     - clock network 16.54 to 9.13, 7.41 less; of the 9.13, 0.75 are the 191
+       balance buffers
+   * - CTS delay buffers at the trunk size
+     - CTS delay buffers, 61 cells, 1.65 mW
+     - up to 1.1
+     - 1.65 to 1.18, 0.47 less (64 buffers, sized with the trunk)
+   * - ties shared
+     - 4,611 ties, 33,465 um2, no power
+     - area only
+     - 3,668 fewer cells, 26,621 um2 less; no power change
+   * - spare groups
+     - none (the plan's spare cells)
+     - 0.16 uW of leakage
+     - 0.16 uW (typical Liberty); 792 cells, 12,019 um2
+
+The hold margin is what this rebuild gave back: +0.0169 ns at the fast corner
+against +0.0552. The worst hold path runs into an SRAM data input
+(``u_bank3/u_sram/u_macro/A_DIN[62]`` in the ECO's measurement), which the
+early SRAM clock makes the tightest. The ECO's hold repair aimed at 0.05 ns
+in each round and read 0.056 on its estimates, but the routed and extracted
+path came back at 0.017 each time. Setup gained 0.07 ns.
+Nothing else was unmet, except ``make clock-rule`` and the ECO's clock edit
+above.

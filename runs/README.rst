@@ -217,5 +217,14 @@ standard-cell area placed in the core.
      -
      -
      -
+   * - 19 rebuild: clock buffers sized and balanced, ties shared, 72 spare groups
+     - e152e98 (flow), 0ecda8f
+     - working build, full ``make signoff`` with DRC, SIGNOFF PASS (30 passed), ``--record``
+     - +0.3130
+     - 0
+     - +0.0169
+     - 0
+     - 0 markers (main and extra rules)
+     - 564,817 (cells)
 
 Each run has a record beside this table.

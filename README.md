@@ -10,79 +10,87 @@ about 30,000 placed cells.
 
 ![layout](runs/layout.png)
 
-**Release 1.2** is release 1.1's layout with one functional change, made as
-an ECO on its routed database. After an APB reset the APB side now ignores the
-configuration acknowledge until edge 18, as the interface specification has
-it (Configuration after an APB reset). One `sg13g2_and2_1` was added in free
-sites beside its pins, and only its three nets and one beside them were
-routed; no other cell moved or changed (runs/15 and runs/16, physical plan, Functional ECO after
-release 1.1). Release 1.2 is built from its own commit, where `rtl/`, `tb/`
-and `flow/` rebuild release 1.1's database and `eco/` applies the change.
-Since then the change is part of `rtl/apb_registers.sv` and the testbench,
-and the next full build takes it in. `eco/` stays in the repository as the
-record of that metal-level change (its patches, netlist edit, held-net
-route, declared layout changes and sign-off configuration) and as the
-template of the next one. It is not part of the build: its patches no
-longer apply to `rtl/`, and its edit names nets of release 1.1's netlist.
+**Release 1.3, in progress: the rebuilt layout.** The block is rebuilt from
+synthesis with release 1.2's APB change in the RTL, to recover power and area
+without giving back margin, in the same outline, with the same pins and
+limits (runs/18 and runs/19, physical plan, Clock power, Tie cells and Spare
+groups). The clock tree is built from smaller buffers and balanced again,
+ties are shared by up to 8 pins within 100 um, and 72 spare groups are
+placed. Power at the workload is 57.49 mW, 11.5% under release 1.2's
+64.94 mW.
 
-**Release 1.2 is commit 80cb66e, signed off.** A clean checkout of it, with
-an empty build folder, rebuilt release 1.1's database byte for byte and the
-ECO's layout equal to run 16's, and ran `make signoff` to the end in
-2 hours 56 minutes (runs/17):
+Run 19, the working build of the flow of commit e152e98, ran `make signoff`
+with DRC on the kit's main and extra rules and renewed `runs/signoff.csv`:
+SIGNOFF PASS, 30 checks passed, DRC 0 markers, and the power goal of
+58.4 mW met. One project check fails on it
+(`make clock-rule`, listed in `signoff/pending` and under open items). A
+clean checkout of the release commit has not yet run `make signoff` with
+`signoff run --release`, so release 1.3 is not cut; that build takes about
+three and a half hours.
 
-- `signoff run` on the ECO's configuration ended in SIGNOFF PASS, with 32
-  checks passed. DRC ran the kit's main and extra rules with 0 markers.
-- The record check compared 22 figures with `runs/signoff.csv`, and all 22
-  were equal.
-- Every project check passed, the views' check and the layout difference
-  among them.
-- `signoff run --release` on the same build passed, with nothing open.
+**Release 1.2 is commit 80cb66e, signed off**, and is the release in force.
+It is release 1.1's layout with one functional change made as an ECO on its
+routed database: after an APB reset the APB side ignores the configuration
+acknowledge until edge 18, as the interface specification has it
+(Configuration after an APB reset). One `sg13g2_and2_1` was added and four
+nets were routed (runs/15 to runs/17). A clean checkout of 80cb66e ran `make
+signoff` to SIGNOFF PASS in 2 hours 56 minutes, and `signoff run --release`
+passed on the same build. Release 1.2 is built from its own commit, where
+`rtl/`, `tb/` and `flow/` rebuild release 1.1's database and `eco/` applies
+the change. Since then the change is part of `rtl/apb_registers.sv` and the
+testbench. `eco/` stays in the repository as the record of that metal-level
+change (its patches, netlist edit, held-net route, declared layout changes
+and sign-off configuration) and as the template of the next one. It is not
+part of the build: its patches no longer apply to `rtl/`, and its edit names
+nets of release 1.1's netlist.
 
-**Release 1.1 is commit 160ea89, signed off**, and stays the previous
-release (runs/14_release.rst). A clean checkout of it ran `make signoff` to
-SIGNOFF PASS in 3 hours 32 minutes, and `signoff run --release` passed on the
-same build. Release 1.0 is commit 6150182 (runs/12_release.rst). Each stays
-buildable from its own commit.
+Release 1.1 is commit 160ea89 (runs/14_release.rst) and release 1.0 is
+commit 6150182 (runs/12_release.rst), each signed off and buildable from its
+own commit.
 
 ## Targets and results
 
-Measured on the ECO's layout in the working build (run 16, the flow of
-commit 3e2d5b6), unless the row says otherwise. Its figures are in
-`runs/signoff.csv`; runs/16 sets them against release 1.1's (run 14).
+Measured on run 19, the working build of the flow of commit e152e98, unless
+the row says otherwise. Its figures are in `runs/signoff.csv`; runs/19 sets
+them against release 1.2's (runs/17).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 16 | 3e2d5b6 |
-| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | 3e2d5b6 |
-| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 16 | 3e2d5b6 |
+| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 19 | e152e98 |
+| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | e152e98 |
+| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 19 | e152e98 |
 | OFFSETS | 1 to 3 | 3 built; 1 and 2 pass the bench | `make offsets` | b62e358 |
-| placed cells | about 30,000 | 23,805 synthesized; 29,543 at first placement (run 01); 34,038 placed on run 16 with ties, taps, tree, repair and the ECO's gate | `signoff` size and placement, run 16 | 3e2d5b6 |
-| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um | `signoff` goals, run 16 | 3e2d5b6 |
-| utilization as specified | 46% | 45.87% (52.96% with every cell but fill) | `make final-scripts`, run 16 | 3e2d5b6 |
-| setup, every mode and corner | >= 0 | +0.2403 ns (func slow), +1.4200 (typ), +1.9280 (fast); shift +4.2748; TNS 0 | `signoff`, run 16 | 3e2d5b6 |
-| hold, every mode and corner | >= 0 | +0.0552 ns (shift fast), +0.0598 (func fast), +0.1189 (typ), +0.2108 (slow); TNS 0 | `signoff`, run 16 | 3e2d5b6 |
-| transition, every pin | 0.64 ns (SDC) | 0 over (electrical 19 of 19), worst 0.6267 ns | `signoff` electrical, run 16 | 3e2d5b6 |
-| capacitance, fanout | Liberty | 0 over | `signoff` electrical, run 16 | 3e2d5b6 |
-| global-route overflow | 0 | 0 | run 14 (release 1.1) flow; the ECO routes four nets only | 160ea89 |
-| static IR drop | 3% per rail | 0.12% (1.40 mV) at 64.9 mW | `signoff` ir, run 16 | 3e2d5b6 |
-| LVS | clean | pass (11 of 11) | `signoff` lvs, run 16 | 3e2d5b6 |
-| DRC (main and extra rules) | clean | 0 markers, 862 rules (5,699 s) on the ECO's layout; density not checked by `signoff` | `signoff` drc, run 17 (release 1.2) | 80cb66e |
-| pix_clk register skew (own check) | 0.35 ns | 0.257 ns at slow, 0.139 at fast | `make final-scripts`, run 16 | 3e2d5b6 |
-| clock balance from the tree stage | ECO makes no clock edit | spread 0.279 ns after the tree, 0.266 after global route (run 14), 0.265 on the final layout (slow, flow's estimates); 0 edits by either ECO | flow logs, runs 14 and 16 | 3e2d5b6 |
-| clock nets on a non-default rule | every trunk net, 0.42 um kept | 692 clock nets (96.2 mm) and the ECO's 4 nets, leaves on the default rule; 0 of 7,136 segments closer than 0.42 um to another net | `make clock-rule` on run 16's DEF | 3e2d5b6 |
-| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.462 to 0.573 ns at slow | `make final-scripts`, run 16 | 3e2d5b6 |
-| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated | `make final-scripts`, run 16 | 3e2d5b6 |
-| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 16 | 3e2d5b6 |
-| views against flat timing (own check) | 35 ps | func 4.5 ps at slow, 4.5 typical, 3.5 fast; shift 4.6, 4.5, 3.5 | `make views-check`, run 16 | 3e2d5b6 |
-| LEF antenna data (own check) | every signal pin | 288 of 288 pins equal the database's cells | `make views-check`, run 16 | 3e2d5b6 |
-| ECO extent | one gate, its nets, nothing moved | 1 cell added, 0 removed, 0 resized, 0 moved, 4 nets rerouted (the gate's 3 and the busy NOR's output); fill changed only in the gate's gap | `signoff` frozen and goals, `make layout-diff`, run 16 | 3e2d5b6 |
-| APB settle wait (design review E1) | specification's edges | acknowledge, fetch and status checked at APB edges 2 to 20 after an APB reset, at the specified and at equal clocks; each inverted bit of `apb_settle_q` fails the `apb_reset` run | ECO bench, run 15 | dbea56a |
-| mutant 105 (settle counter) | caught by a phase-independent check | caught in 11 of 12 bench runs by the settle sweep; the workload run has no sweep | ECO bench on the mutated RTL, run 15 | dbea56a |
+| power at the workload (project goal) | 58.4 mW (release 1.2: 64.94) | 57.49 mW: macros 21.54, sequential 16.60, clock network 9.13, combinational 10.23 | `signoff` power and goals, `make power-report`, run 19 | e152e98 |
+| placed cells | about 30,000 | 31,355 (release 1.2: 34,038), of them 943 ties and 792 spare cells; 23,880 synthesized | `signoff` size and placement, run 19 | e152e98 |
+| cell area | reported against release 1.2 | 564,817 um2 (release 1.2: 621,864), of it 6,844 in ties and 12,019 in spare groups | `signoff` placement, `make tie-spare-check`, run 19 | e152e98 |
+| tie cells | up to 8 pins within 100 um (physical plan) | 943 ties (release 1.2: 4,611), 6,479 tied pins, largest fanout 8, farthest pin 93.3 um | `make tie-spare-check`, run 19 | e152e98 |
+| spare groups | one per 150 um square outside the SRAM halos | 72 groups of 11 cells, every input tied, outputs open, no spare flop on a chain or a clock net | `make tie-spare-check`, run 19 | e152e98 |
+| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um; outline and every pin equal to release 1.2's | `signoff` goals, `make boundary-compare`, run 19 | e152e98 |
+| utilization as specified | 46% | 45.91% (49.73% with every cell but fill) | `make final-scripts`, run 19 | e152e98 |
+| setup, every mode and corner | >= 0; func slow at least +0.20 ns | +0.3130 ns (func slow), +1.3438 (typ), +1.8898 (fast); shift +4.4685; TNS 0 | `signoff`, run 19 | e152e98 |
+| hold, every mode and corner | >= 0 | +0.0169 ns (worst), func +0.0169 (fast), +0.0489 (typ), +0.0862 (slow); shift fast +0.0169; TNS 0 | `signoff`, run 19 | e152e98 |
+| transition, capacitance, fanout | 0.64 ns (SDC), Liberty | 0 over (electrical 19 of 19) | `signoff` electrical, run 19 | e152e98 |
+| global-route overflow | 0 | 0 | flow, run 19 | e152e98 |
+| static IR drop | 3% per rail | 0.15% (1.76 mV) at 57.5 mW | `signoff` ir, run 19 | e152e98 |
+| LVS | clean | pass (11 of 11) | `signoff` lvs, run 19 | e152e98 |
+| DRC (main and extra rules) | clean | 0 markers, 862 rules | `signoff` drc, run 19 | e152e98 |
+| pix_clk register skew (own check) | 0.35 ns | 0.283 ns at slow, 0.142 at fast | `make final-scripts`, run 19 | e152e98 |
+| clock balance from the tree stage | the ECO makes no clock edit | spread 0.283 ns after the tree, 0.300 after global route, 0.302 at the ECO's first measurement; the ECO gave 6 `u_sequencer` registers a clock buffer of their own (missed) | flow logs, run 19 | e152e98 |
+| clock nets on the trunk rule | every net above the leaves, 0.42 um kept | 869 of 870 nets (102.8 mm); 0 of 7,456 segments closer than 0.42 um; the net that the ECO's 6 buffers hang on is not on the rule (missed, `signoff/pending`) | `make clock-rule`, run 19 | e152e98 |
+| leaf clock nets | the four long `u_sequencer` leaves shorter (0.64 to 1.18 mm) | longest leaf 421 um (a `u_sequencer` group); the groups' long wires are trunk nets on the rule | `make power-report`, run 19 | e152e98 |
+| u_current register array density | under 80% (89% on run 13) | 78.7% of the line clock net's box (90.3% on release 1.2's final DEF) | `make cell-density`, run 19 | e152e98 |
+| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.438 to 0.637 ns at slow | `make final-scripts`, run 19 | e152e98 |
+| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated; spare flops on none | `make final-scripts`, run 19 | e152e98 |
+| views against flat timing (own check) | 35 ps | func 5.1 ps at slow, 4.7 typical, 3.3 fast; shift 5.1, 4.7, 3.3 | `make views-check`, run 19 | e152e98 |
+| LEF antenna data (own check) | every signal pin | 288 of 288 pins equal the database's cells | `make views-check`, run 19 | e152e98 |
+| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 19 | e152e98 |
+| APB settle wait (design review E1) | specification's edges | acknowledge, fetch and status checked at APB edges 2 to 20 after an APB reset, at the specified and at equal clocks | `signoff` bench, run 19 | e152e98 |
+| coverage and mutants | release 1.2's | lines 100%, branches 99.7%, mutants 96.7% (29 of 30), control 100% (20 of 20), mutant 105 caught | `signoff` coverage and mutants, run 19 | e152e98 |
 
 The placed-cell estimate of the statement of work is about 30,000. The
 specification's size check has a ceiling of 60,000 cells (`cells`), twice
 the estimate, because synthesis settings alone move the count by about
-half. Its check counts 22,841 synthesized cells (without buffers) and
+half. Its check counts 22,915 synthesized cells (without buffers) and
 passes.
 
 Every transition is held to 0.64 ns by the SDC, clock pins included, and
@@ -95,11 +103,13 @@ script; `signoff`'s clocks check also holds the registers' clock pins to
 ## Hand-off views
 
 `make views` builds the views for chip integration into `build/views` from
-the functional ECO's final database, and `make signoff` builds and checks them. The LEF
-abstract and the Liberty models are committed under `views/` as generated
-files, at present from the ECO's layout (run 16); every full sign-off run
-compares them with the ones just built. From a clean checkout, `make feco
-views` builds them in about an hour and a half on 8 threads.
+the timing ECO's final database, and `make signoff` builds and checks them.
+The LEF abstract and the Liberty models are committed under `views/` as
+generated files, at present from run 19's layout; every full sign-off run
+compares them with the ones just built, and `make boundary-compare` holds the
+LEF's outline and pins to release 1.2's (`views/boundary_release_1_2.txt`).
+From a clean checkout, `make eco views` builds them in about an hour and
+three quarters on 8 threads.
 
 | view | built file | committed |
 |---|---|---|
@@ -144,18 +154,23 @@ check. Other targets: `make loop`, `make scan-sim`, `make xcheck`,
 broken inputs).
 
 `make signoff` builds the design from a clean checkout through
-synthesis, placement, the clock tree, routing, the final database and GDS and
-the timing ECO (`make eco`). Then it builds the views and checks them (`make views
-views-check`), runs `signoff run` in full (`signoff/disparity_estimator.toml`)
-and the project's checks on the final layout (`make final-scripts`: loop,
-scan shift, four-state reset, utilization, clock skew and the clock trunk
-rule on the netlist and DEF written from the final database), and measures
-the GDS's density (`make density`). `make apb-cases` works design review case
-E1 through at several clocks on release 1.1's APB unit and on the present one.
-`make signoff SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv`. From an empty build folder it took 3 hours 32 minutes
-on 8 threads for release 1.1, most of it in `signoff run` (2 hours 4 minutes), and
-most of that DRC with the kit's extra rules (runs/14).
+synthesis, placement (with the spare groups and shared ties), the clock tree,
+routing, the final database and GDS and the timing ECO (`make eco`). Then it
+builds the views and checks them (`make views views-check`), compares the
+LEF's boundary with release 1.2's (`make boundary-compare`), runs `signoff
+run` in full (`signoff/disparity_estimator.toml`), splits the power
+(`make power-report`), runs the project's checks on the final layout (`make
+final-scripts`: loop, scan shift, four-state reset, utilization, clock skew,
+the clock trunk rule, ties and spares, and the density of `u_current`'s
+register array, on the netlist and DEF written from the final database), and
+measures the GDS's density (`make density`). Each new check's `-bad` twin
+runs in the same target. `make apb-cases` works design review case E1 through
+at several clocks on release 1.1's APB unit and on the present one. `make
+signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. In the working
+build of run 19, the flow to the final layout took 1 hour 40 minutes on 8
+threads (47 minutes of it the ECO's three rounds), and `make signoff` on that
+layout took 1 hour 48 minutes to the sign-off verdict, 6,383 s of it DRC with
+the kit's extra rules.
 
 The design has one level, so there is no flat-timing script.
 
@@ -170,22 +185,43 @@ The design has one level, so there is no flat-timing script.
 | `flow/` | constraints by mode, ORFS settings and hooks, floorplan generator |
 | `eco/` | release 1.2's functional ECO on release 1.1's routed database, kept as its record and as the template of the next metal-level change (not part of the build) |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `signoff/` | the sign-off configuration, the specification's limits and the list of open items (`pending`) |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `views/` | LEF and Liberty views of the signed-off layout, generated by `make views` |
 | `runs/` | run records and the table of runs |
 
 ## Open items and known weaknesses
 
+- Release 1.3 is not cut. A clean checkout of the release commit has not run
+  `make signoff` and `signoff run --release`; the figures above come from the
+  working build (run 19).
+- `make clock-rule` fails on run 19 (`signoff/pending`). The ECO measured a
+  register spread of 0.302 ns at its first extraction, over its 0.30 ns
+  guard, and gave six `u_sequencer` registers of
+  `clknet_2_0__leaf_u_sequencer/dependent_clk` a `sg13g2_buf_4` each. That
+  net then drives clock buffers without the trunk rule. The tree stage's own
+  balance (0.24 ns) left too little room for routing, and the ECO's clock
+  edit does not put the rule on the net it splits; either is the fix for the
+  next build.
+- The ECO counts antenna diodes on clock nets toward the fanout limit, which
+  sign-off leaves aside, so it called run 19 not clean and ran a third round
+  that changed nothing (339 s).
 - The clock's register spread is judged against the project's own 0.35 ns
   and the ECO's 0.30 ns, which are not a specification's target. The leaf
-  nets stay on the default rule; four leaves of small `u_sequencer` gated
-  groups run 0.64 to 1.18 mm.
+  nets stay on the default rule; the longest is 421 um.
+- The clock balance costs 191 `sg13g2_buf_2` delay buffers at the roots of
+  register groups, 0.75 mW of the 9.13 mW clock network (run 19's power
+  report).
+- Sign-off's power weighs the SRAM clock pin's states by independent duties
+  of A_MEN, A_WEN and A_REN, while A_MEN is their OR, and reads about 2.8 mW
+  (estimate) under the accesses' own energy (runs/18). Both releases are
+  measured the same way, so the saving stands, but the absolute figure is
+  low by that much. The workload frame is only three block rows high, so the
+  record stores' accesses per block are those of a small frame.
 - GRT-0183 (run 09) came from a trunk net in `u_current`'s register array,
-  where cells cover 97% of the net's box (89% on run 13) and 143 clock nets
-  cross it. Run 13 routed 692 nets on the rule without a router error, but a
-  netlist that lengthens routes there may meet the same stop of the
-  installed router (runs/13).
+  where cells covered 97% of the net's box (89% on run 13, 78.7% on run 19).
+  The densest 50 um window of the array is still 92.6% full (`make
+  cell-density` reports it without holding it to the limit).
 - The Liberty models carry no derate. In the `shift` models, `scan_en` and
   `test_mode` take the scan inputs' budget, a constraint that `signoff`
   never times; their fast hold slack is 34 and 38 ps.
@@ -195,12 +231,15 @@ The design has one level, so there is no flat-timing script.
   carries no fill. `make density` measures 8 of 9 layers outside the kit's
   global rules on run 13 (Metal2 11.8%, Metal4 10.4% against 35 to 60%,
   TopMetal2 empty); fill is left to the chip (integration notes).
-- Worst hold on run 16 is +0.0552 ns (shift, fast corner, scan input into a
-  bank register), as on release 1.1.
+- Hold at the fast corner is thinner than release 1.2's (+0.0552 ns): see
+  the table, and runs/19 for the path.
 - The read data registers are not guided to their SRAM pins; in run 05 one
   was placed 350 um away. Timing closes with the early SRAM clock.
-- 4,611 tie cells, one per tied pin (reset pins of data flip-flops and
-  SRAM test inputs), count among the placed cells.
+- The flow steps that share ties, place spares, size and balance the clock
+  (`flow/tie_share.tcl`, `spare_cells.tcl`, `clock_sizing.tcl`,
+  `clock_balance.tcl`) have no `-bad` twins of their own. Their results are
+  held by `make tie-spare-check`, `make clock-skew`, `make clock-rule` and
+  sign-off, each of which has one or is sign-off's.
 - One mutant of the sign-off draw survives: an offset clamp constant that
   only OFFSETS 1 and 2 can show (caught by `make offsets`). The settle
   counter's mutant (105) is caught in 11 of the 12 bench runs by the settle
@@ -217,11 +256,9 @@ The design has one level, so there is no flat-timing script.
   started twice, so its check for one is untested against a real case.
 - The `apb_reset` run now takes about 4 s instead of 0.3 s, because the
   sign-off tool allows 12 bench runs and the new checks went into it.
-- The layout has no spare cells, so the ECO changed base layers. The
-  physical plan sizes spare groups for the next full build (about 60 groups,
-  10,000 um2, 0.14 uW) but none are placed.
-- The ECO's route holds every other net as special wiring, which carries no
-  rule and no pin access. The ECO's four nets therefore carry the clock
+- Release 1.2's ECO changed base layers, since that layout had no spare
+  cells; run 19 carries 72 spare groups. The ECO's route holds every other
+  net as special wiring, which carries no rule and no pin access. The ECO's four nets therefore carry the clock
   trunk rule themselves, and the busy NOR's output net is routed again with
   the gate's three nets, because its pin sits next to the changed one. The
   ECO's netlist edit finds its nets by the base netlist's generated names
