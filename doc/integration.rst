@@ -368,8 +368,8 @@ The block's supply pins are the vertical TopMetal1 straps every 75.6 um. Its
 static IR drop was judged with feed points only where chip TopMetal2 straps
 cross them at a pitch of 151.2 um, so the chip must provide TopMetal2 straps
 at 151.2 um or closer over the whole block, joined by TopVia2 to every
-TopMetal1 strap that they cross. Power at the workload is given in the
-README.
+TopMetal1 strap that they cross. Power at the workload is 57.49 mW at the typical corner
+(run 19; release 1.2: 64.94 mW), and its split is in the README.
 
 The block has no fill. Its density per layer, measured from its GDS by
 ``make density`` (window 800 um wide in steps of 400 um, clipped to the
@@ -384,38 +384,38 @@ block's height), is below the kit's minimum on most layers:
      - kit rule, global (%)
      - kit rule, 800 um window (%)
    * - Activ
-     - 28.59
-     - 24.73 / 32.41
+     - 27.56
+     - 24.36 / 30.78
      - 35 to 55
      - 25 to 65
    * - GatPoly
-     - 16.31
+     - 16.32
      -
      - at least 15
      -
    * - Metal1
-     - 24.61
-     - 21.15 / 28.78
+     - 23.76
+     - 20.90 / 27.41
      - 35 to 60
      - 25 to 75
    * - Metal2
-     - 11.76
-     - 9.78 / 12.82
+     - 11.43
+     - 9.52 / 12.42
      - 35 to 60
      - 25 to 75
    * - Metal3
-     - 14.24
-     - 12.16 / 16.20
+     - 14.35
+     - 12.27 / 16.28
      - 35 to 60
      - 25 to 75
    * - Metal4
-     - 10.36
-     - 7.42 / 12.82
+     - 10.31
+     - 7.45 / 12.77
      - 35 to 60
      - 25 to 75
    * - Metal5
-     - 16.35
-     - 13.88 / 17.80
+     - 16.34
+     - 13.84 / 17.77
      - 35 to 60
      - 25 to 75
    * - TopMetal1

@@ -169,8 +169,11 @@ at several clocks on release 1.1's APB unit and on the present one. `make
 signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. In the working
 build of run 19, the flow to the final layout took 1 hour 40 minutes on 8
 threads (47 minutes of it the ECO's three rounds), and `make signoff` on that
-layout took 1 hour 48 minutes to the sign-off verdict, 6,383 s of it DRC with
-the kit's extra rules.
+layout took 1 hour 51 minutes (`signoff run` 1 hour 48 minutes, 6,383 s of it
+DRC with the kit's extra rules). It exits non-zero while `make clock-rule`
+fails; every other step passed, each `-bad` twin failed as it should, and
+`make density` measured 8 of 9 layers outside the kit's global rules (no
+fill, as before).
 
 The design has one level, so there is no flat-timing script.
 
