@@ -226,5 +226,14 @@ standard-cell area placed in the core.
      - 0
      - 0 markers (main and extra rules)
      - 564,817 (cells)
+   * - 20 clean clone of 6966f75 (flow of e152e98), then ``signoff run --release`` at 92780fa
+     - 6966f75, 92780fa
+     - ``make eco`` from an empty build folder, DEF equal to run 19's; ``--release``: SIGNOFF PASS (31 passed, record 22 of 22)
+     - +0.3130
+     - 0
+     - +0.0169
+     - 0
+     - 0 markers (main rules)
+     - 564,817 (cells)
 
 Each run has a record beside this table.

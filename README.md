@@ -24,9 +24,11 @@ with DRC on the kit's main and extra rules and renewed `runs/signoff.csv`:
 SIGNOFF PASS, 30 checks passed, DRC 0 markers, and the power goal of
 58.4 mW met. One project check fails on it
 (`make clock-rule`, listed in `signoff/pending` and under open items). A
-clean checkout of the release commit has not yet run `make signoff` with
-`signoff run --release`, so release 1.3 is not cut; that build takes about
-three and a half hours.
+clean clone of the flow rebuilt run 19's layout byte for byte, and
+`signoff run --release` passed on that build, with the record check equal to
+run 19's figures (runs/20). The full `make signoff` of a clean checkout of the
+release commit has not run, so release 1.3 is not cut; that build takes
+about three and a half hours.
 
 **Release 1.2 is commit 80cb66e, signed off**, and is the release in force.
 It is release 1.1's layout with one functional change made as an ECO on its
