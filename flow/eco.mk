@@ -8,6 +8,7 @@ ECO_INPUTS := $(FLOW_ROOT)/flow/eco.mk $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/fl
   $(wildcard $(FLOW_ROOT)/flow/*.sdc)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUNDS=5 ECO_SETUP_TARGET=0.22 \
   ECO_BALANCE_BUFFER=sg13g2_buf_4 ECO_CLOCK_SPREAD=0.30 \
+  ECO_HOLD_TARGET=0.05 ECO_HOLD_SETUP_ROOM=1.0 ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 \
   ECO_SDC=$(FLOW_ROOT)/flow/disparity_estimator_func.sdc
 
 .PHONY: eco

@@ -134,7 +134,9 @@ read_sdc $::env(ECO_SDC)
 # A round repairs, legalizes only new and resized cells, routes and measures. Rounds stop once
 # everything passes or when a round gains nothing. The tree stage balances the clock. Should a
 # register still be clocked over ECO_CLOCK_SPREAD ahead of the latest at the last measurement, it gets
-# a buffer of eco_balance.tcl ahead of the round's repairs, and rounds go on while any is.
+# a buffer of eco_balance.tcl ahead of the round's repairs, and rounds go on while any is. So do they
+# while a data pin with room for it holds less than ECO_HOLD_TARGET of hold on the extracted timing:
+# it gets a delay cell of its own (eco_balance.tcl).
 set changes [open $::env(REPORTS_DIR)/6_eco_changes.rpt w]
 set figures [::eco_figures]
 set start [clock seconds]
@@ -143,18 +145,21 @@ puts $changes "round 0: [::eco_summary $figures]"
 set round 0
 set stopped ""
 set early [::eco_early_registers pix_clk $::env(ECO_CLOCK_SPREAD)]
-while {(![::eco_clean $figures] || [llength $early]) && $round < $::env(ECO_ROUNDS)} {
+set held [::eco_hold_pins $::env(ECO_HOLD_TARGET) $::env(ECO_HOLD_SETUP_ROOM)]
+while {(![::eco_clean $figures] || [llength $early] || [llength $held]) && $round < $::env(ECO_ROUNDS)} {
   incr round
   set round_start [clock seconds]
   set snapshot [::eco_snapshot $block]
   global_route -start_incremental
   ::eco_delay_registers $early $::env(ECO_BALANCE_BUFFER)
   set balanced [llength $early]
+  ::eco_delay_data $held $::env(ECO_HOLD_CELL)
+  set delayed [llength $held]
 
   # Margins cover the estimates of changed nets, which read up to half the routed capacitance on long nets.
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_TARGET) + 0.05}] -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) -verbose
   foreach pass {1 2} {
     set repaired [::eco_figures]
     set short [lmap corner {slow typ fast} {expr {[lindex [dict get $repaired $corner min] 0] < 0.0 ? $corner : [continue]}}]
@@ -162,7 +167,7 @@ while {(![::eco_clean $figures] || [llength $early]) && $round < $::env(ECO_ROUN
       break
     }
     puts "eco: hold still short at $short, repairing again"
-    repair_timing -hold -hold_margin 0.05 -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) -verbose
   }
 
   # Legalize the new and resized cells only
@@ -204,6 +209,7 @@ while {(![::eco_clean $figures] || [llength $early]) && $round < $::env(ECO_ROUN
   set previous $figures
   set figures [::eco_figures]
   set early [::eco_early_registers pix_clk $::env(ECO_CLOCK_SPREAD)]
+  set held [::eco_hold_pins $::env(ECO_HOLD_TARGET) $::env(ECO_HOLD_SETUP_ROOM)]
   set added [llength [lmap {name change} $edited {expr {[lindex $change 0] eq "new" ? $name : [continue]}}]]
   set resized [expr {[dict size $edited] - $added}]
   set summary [format "round %d: %s, %d cells added, %d resized, %d nets rerouted, %d DRC markers, %d antenna nets, %d s" \
@@ -229,7 +235,7 @@ while {(![::eco_clean $figures] || [llength $early]) && $round < $::env(ECO_ROUN
   foreach check {slew capacitance fanout} {
     incr fewer [expr {[dict get $previous $check] - [dict get $figures $check]}]
   }
-  if {$gain <= 0.0 && $fewer <= 0 && !$balanced && ![::eco_clean $figures]} {
+  if {$gain <= 0.0 && $fewer <= 0 && !$balanced && !$delayed && ![::eco_clean $figures]} {
     set stopped "round $round gained nothing"
     break
   }
@@ -241,8 +247,12 @@ if {$stopped ne ""} {
 if {[llength $early]} {
   puts "eco: [expr {[llength $early] / 2}] pix_clk registers still clocked over $::env(ECO_CLOCK_SPREAD) ns ahead of the latest"
 }
+if {[llength $held]} {
+  puts "eco: [llength $held] data pins still under $::env(ECO_HOLD_TARGET) ns of hold"
+}
 ::clock_balance_report eco_$round
 puts $changes "clock edits: $::eco_balanced"
+puts $changes "hold delay cells: $::eco_held"
 puts "eco: [expr {[::eco_clean $figures] ? "clean" : "not clean"}] after $round rounds, [expr {[clock seconds] - $start}] s"
 close $changes
 

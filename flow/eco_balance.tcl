@@ -52,14 +52,115 @@ proc ::eco_early_registers {clock spread} {
 # buffer on the short net behind the first.
 proc ::eco_delay_registers {early master} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set drivers {}
   foreach {pin slow} $early {
     set name [sta::get_full_name $pin]
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set drivers [[[$inst findITerm [$pin port_name]] getNet] getName] 1
+    lassign [$inst getLocation] x y
     insert_buffer -load_pins [list $pin] -buffer_cell $master \
       -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
       -buffer_name clock_balance_$::eco_balanced -net_name clock_balance_$::eco_balanced
     incr ::eco_balanced
     puts [format "eco: %s on the clock pin of %s, which the tree clocked at %.3f ns (slow)" $master $name $slow]
   }
+  ::eco_rule_trunks [dict keys $drivers]
 }
 set ::eco_balanced 0
+
+# The trunk rule on each named clock net that now drives clock buffers and gates only
+#
+# The tree stage puts every clock net above the leaves on clock_trunk (cts_post.tcl), and make
+# clock-rule holds the final layout to it. A leaf whose registers were all early drives only the new
+# buffers, and so becomes such a net. Antenna diodes count as no load. The net is rerouted in the
+# same round, since its pins changed.
+proc ::eco_rule_trunks {names} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule eq "NULL"} {
+    error "eco: the database has no rule clock_trunk"
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    set nodes 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [$master getName]]} {
+        incr nodes
+      } elseif {![string match sg13g2_antenna* [$master getName]]} {
+        incr sinks
+      }
+    }
+    if {$nodes && !$sinks && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      puts "eco: $name now drives $nodes clock buffers and no register, so it takes clock_trunk"
+    }
+  }
+}
+
+# Hold guard of the ECO
+#
+# repair_timing sees a hold path through placement estimates once it has changed a net nearby, so
+# an endpoint that the extracted timing holds under the target can stay there (in run 19, an SRAM
+# data input at +0.017 ns, fast corner). Each data pin whose hold slack at any corner is under the
+# target on the extracted timing, and whose setup slack at the slow corner leaves the room, gets a
+# delay cell of its own on its net ahead of the round's repairs.
+
+# {pin worst-hold-slack setup-slack} of those pins, from the timing as annotated; pins without the room
+# are listed and left
+proc ::eco_hold_pins {target room} {
+  set short {}
+  foreach corner {slow typ fast} {
+    set found {}
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max $target] {
+      lappend found [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    foreach {name slack} $found {
+      if {![dict exists $short $name] || [dict get $short $name] > $slack} {
+        dict set short $name $slack
+      }
+    }
+  }
+  set pins {}
+  dict for {name slack} $short {
+    set setup [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $name]] 0]
+    set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
+    if {$setup_slack < $room} {
+      puts [format "eco: hold at %s is %.4f ns, but its setup slack of %.3f ns leaves no room for a delay cell" \
+        $name $slack $setup_slack]
+      continue
+    }
+    lappend pins [list $name $slack $setup_slack]
+  }
+  puts "eco: [llength $pins] data pins under $target ns of hold with room for a delay cell"
+  return $pins
+}
+
+# A delay cell beside the driver of each pin, driving that pin alone
+proc ::eco_delay_data {pins master} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  foreach entry $pins {
+    lassign $entry name slack setup_slack
+    set pin [get_pins $name]
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne "" && [llength [get_cells -quiet -of_objects $driver]]} {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    } else {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    insert_buffer -load_pins [list $pin] -buffer_cell $master \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name hold_eco_$::eco_held -net_name hold_eco_$::eco_held
+    incr ::eco_held
+    puts [format "eco: %s on %s, hold %.4f ns, setup %.3f ns (slow)" $master $name $slack $setup_slack]
+  }
+}
+set ::eco_held 0

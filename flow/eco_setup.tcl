@@ -76,10 +76,44 @@ proc ::eco_figures {} {
   }
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
+  dict set figures fanout [::eco_fanout_violations]
+  return $figures
+}
+
+# Fanout violations as sign-off counts them: an antenna diode on a net is no load. The timer counts
+# the diodes that the antenna repair hangs on a net, so each pin that it reports over its limit is
+# counted again without them. A pin that can't be looked up stays a violation.
+proc ::eco_fanout_violations {} {
   utl::redirectStringBegin
   report_check_types -max_fanout -violators
-  dict set figures fanout [regexp -all {VIOLATED} [utl::redirectStringEnd]]
-  return $figures
+  set text [utl::redirectStringEnd]
+  set count 0
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set limit [lindex $line 1]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || ![string is double -strict $limit]} {
+      puts "eco: fanout of $name not recounted"
+      incr count
+      continue
+    }
+    set loads 0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]]} {
+        incr loads
+      }
+    }
+    incr loads [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {$loads > $limit} {
+      incr count
+    } else {
+      puts "eco: $name drives $loads loads besides antenna diodes, within its fanout limit of $limit"
+    }
+  }
+  return $count
 }
 
 proc ::eco_summary {figures} {
