@@ -6,7 +6,8 @@ placed between the frame-memory reader (south edge) and the view renderer
 (north edge), with APB, clocks, resets and test on the west edge. This page is
 for the chip team. It tells how to place, connect, time and test the block
 from its views, without reading the flow. Its figures are those of the
-rebuilt layout of release 1.3's flow (run 19) and its views. The port list
+rebuilt layout of release 1.3's flow (run 21: run 19's layout with the
+timing ECO of commit 74fe2e4) and its views. The port list
 and the register map are in the interface specification.
 
 Release 1.3 is a new layout of the same design: release 1.2's change to the
@@ -23,6 +24,11 @@ Everything else at the boundary must be taken from the new views:
   corner, because every register and buffer near the pins was placed anew;
   each still meets the port budgets of the specification;
 * power at the workload is 57.49 mW, against 64.94 mW (Power, below).
+
+Run 21 changed only the last stage, the timing ECO, against run 19's views:
+the LEF is the same, and the Liberty arcs moved by at most 37 ps at the slow
+corner (setup of ``ref_data[55]``) and 19 ps at the fast corner
+(``scan_out[3]``). The insertion moved by 2 ps or less.
 
 Views
 -----
@@ -200,7 +206,7 @@ margin from the shift clocks, or only while the clocks are stopped.
 ``make views-check`` times the block as one cell from each Liberty file,
 under the port budgets of its mode, and compares every port's worst setup and
 hold slack with flat timing of the routed block at the same corner. It
-allows 35 ps. On run 16 the worst differences are these:
+allows 35 ps. On run 21 the worst differences are these:
 
 .. list-table::
    :header-rows: 1
@@ -210,13 +216,13 @@ allows 35 ps. On run 16 the worst differences are these:
      - typical (ps)
      - fast (ps)
    * - ``func``
-     - 4.5
-     - 4.5
-     - 3.5
+     - 5.1
+     - 4.7
+     - 3.0
    * - ``shift``
-     - 4.6
-     - 4.5
-     - 3.5
+     - 5.1
+     - 4.7
+     - 3.0
 
 The clock ports drive little wire inside the block: ``pix_clk`` one
 ``sg13g2_buf_16`` beside its pin (0.020 pF in the model), ``apb_pclk`` two,
@@ -253,51 +259,50 @@ the block's clock pins by the insertion below, read from the Liberty models
      - register arrivals, mean (ns)
    * - ``pix_clk``
      - slow
-     - 1.615 / 2.428
-     - 2.247
+     - 1.615 / 2.430
+     - 2.246
    * - ``pix_clk``
      - typical
-     - 1.018 / 1.533
+     - 1.018 / 1.534
      -
    * - ``pix_clk``
      - fast
      - 0.687 / 1.039
-     - 1.008
+     - 1.006
    * - ``apb_pclk``
      - slow
-     - 1.036 / 1.154
-     - 1.163
+     - 1.034 / 1.155
+     - 1.161
    * - ``apb_pclk``
      - typical
-     - 0.648 / 0.722
+     - 0.647 / 0.723
      -
    * - ``apb_pclk``
      - fast
      - 0.429 / 0.484
-     - 0.499
+     - 0.498
 
 The models' minimum includes the clock pins of the SRAMs, which the tree
 reaches before the registers. It leaves out the clock gates, about half of
 which see the edge earlier still. The register mean is the arrival that the
 port budgets count from, measured by ``make clock-skew`` on the final layout
-at the slow and fast corners (4,357 ``pix_clk`` registers, spread 0.283 ns at
+at the slow and fast corners (4,357 ``pix_clk`` registers, spread 0.285 ns at
 slow and 0.142 ns at fast; 420 ``apb_pclk`` registers, spread 0.114 ns and
 0.055 ns). Against release 1.2 the ``pix_clk`` insertion is about 0.3 ns
 longer at the slow corner and 0.09 ns at the fast one, because the tree is
 built from smaller buffers.
 
 The ``pix_clk`` tree starts at a ``sg13g2_buf_16`` beside the pin. Every
-clock net above the leaves but one, 869 nets and 102.8 mm in all, is routed
-on a non-default rule of minimum width and twice the minimum spacing
-(0.42 um on Metal2 to Metal5), and the leaf nets on the default rule. The one
-exception is a net in ``u_sequencer`` that the final timing ECO split (see
-the README's open items). The block was not analysed for crosstalk, and the
-rule is what keeps the clock's coupling down instead.
+clock net above the leaves, 870 nets and 103.0 mm in all, is routed on a
+non-default rule of minimum width and twice the minimum spacing (0.42 um on
+Metal2 to Metal5), and the leaf nets on the default rule. The block was not
+analysed for crosstalk, and the rule is what keeps the clock's coupling down
+instead.
 
 The SRAMs are clocked ahead of their registers on purpose, so that their
 read data has more of the cycle. Their clock pins see the edge
-0.438 to 0.637 ns before the registers that they feed at the slow corner,
-and 0.191 to 0.275 ns before at the fast corner.
+0.443 to 0.639 ns before the registers that they feed at the slow corner,
+and 0.196 to 0.276 ns before at the fast corner.
 This is inside the block and needs nothing from the chip, but a top that
 times the block flat will see it.
 
@@ -369,7 +374,7 @@ static IR drop was judged with feed points only where chip TopMetal2 straps
 cross them at a pitch of 151.2 um, so the chip must provide TopMetal2 straps
 at 151.2 um or closer over the whole block, joined by TopVia2 to every
 TopMetal1 strap that they cross. Power at the workload is 57.49 mW at the typical corner
-(run 19; release 1.2: 64.94 mW), and its split is in the README.
+(run 21; release 1.2: 64.94 mW), and its split is in the README.
 
 The block has no fill. Its density per layer, measured from its GDS by
 ``make density`` (window 800 um wide in steps of 400 um, clipped to the

@@ -431,6 +431,34 @@ the estimates before routing read less than the extracted wires on long
 nets. The ECO on the routed database repairs what the extraction still
 finds over 0.64 ns.
 
+Timing ECO
+~~~~~~~~~~
+
+The ECO stage (``flow/eco.tcl``) works on the routed database. It extracts
+the layout as sign-off does, at the slow, typical and fast corners, and
+repairs in rounds: each round repairs, legalizes only the new and resized
+cells, reroutes the nets that they touch and extracts again. It repairs
+setup to at least 0.22 ns at the slow corner, 20 ps above the 0.20 ns that
+the block keeps for its release, to cover the final route and extraction.
+It repairs hold to 0.05 ns at every corner, and the electrical limits. Rounds
+stop once all of that is met, or when a round gains nothing. Three guards
+sit beside the repairs.
+
+* Clock. A register still clocked more than 0.30 ns ahead of the latest
+  (Clock tree below) gets an ``sg13g2_buf_4`` on its clock pin. A leaf net
+  whose registers all took one is left driving clock buffers only. It
+  becomes a trunk net, and it takes the trunk rule in the same round.
+* Hold. ``repair_timing`` reads a path through placement estimates once it
+  has changed a net nearby. So an endpoint that the extracted timing holds
+  under the margin can stay there: run 19 ended with an SRAM data input at
+  +0.017 ns at the fast corner. Each data pin under 0.05 ns on the extracted
+  timing gets an ``sg13g2_dlygate4sd3_1`` (the flow's hold cell) beside its
+  driver, on a net of its own. The pin needs at least 1 ns of setup slack at
+  the slow corner, since the cell costs about 0.7 ns there.
+* Fanout. Antenna diodes count as no load, as in sign-off. In run 19 a
+  tree buffer that drove 7 registers and 4 diodes counted as a violation,
+  and the ECO ran one round more for it.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -458,7 +486,7 @@ buffers that the taps load beyond the transition limit step up, and the
 balance runs again. The
 stage ends with the register spread of each clock at the slow and fast
 corners, and the ECO adds a clock buffer only where the routed layout still
-clocks a register more than 0.30 ns ahead of the latest.
+clocks a register more than 0.30 ns ahead of the latest (Timing ECO above).
 
 Every clock net above the leaves, from the port to the leaf buffers and the
 clock gates, is routed on a non-default rule of minimum width and twice the

@@ -235,5 +235,14 @@ standard-cell area placed in the core.
      - 0
      - 0 markers (main rules)
      - 564,817 (cells)
+   * - 21 ECO: trunk rule on the net its clock edit splits, hold guard at 0.05 ns, fanout without antenna diodes
+     - 74fe2e4 (flow), this record's commit
+     - working build: run 19's database to the final stage, ECO of 74fe2e4; ``signoff run`` without DRC (29 passed), ``--record``
+     - +0.2266
+     - 0
+     - +0.0549 (shift: +0.0500)
+     - 0
+     - not run (release build)
+     - 564,763 (cells)
 
 Each run has a record beside this table.

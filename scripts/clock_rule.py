@@ -10,6 +10,7 @@ from check_common import ROOT, CheckError, Report, main_wrapper, need_file
 ROUTING_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 BUCKET = 20000
 TREE_MASTER = re.compile(r"^sg13g2_(buf|inv|slgcp|lgcp)_")
+ANTENNA_MASTER = re.compile(r"^sg13g2_antenna")  # a diode is no sink: the trunk stays a trunk
 OUTPUT_PINS = {"X", "Y", "GCLK"}
 
 
@@ -140,6 +141,8 @@ def check(report, args):
                 if TREE_MASTER.match(master):
                     output = "GCLK" if "gcp" in master else ("Y" if "_inv_" in master else "X")
                     nodes += (instance, output) in connected
+                elif ANTENNA_MASTER.match(master):
+                    continue
                 else:
                     sinks += 1
             if nodes and not sinks:

@@ -10,25 +10,26 @@ about 30,000 placed cells.
 
 ![layout](runs/layout.png)
 
-**Release 1.3, in progress: the rebuilt layout.** The block is rebuilt from
+**Release 1.3, candidate: the rebuilt layout.** The block is rebuilt from
 synthesis with release 1.2's APB change in the RTL, to recover power and area
 without giving back margin, in the same outline, with the same pins and
-limits (runs/18 and runs/19, physical plan, Clock power, Tie cells and Spare
-groups). The clock tree is built from smaller buffers and balanced again,
-ties are shared by up to 8 pins within 100 um, and 72 spare groups are
-placed. Power at the workload is 57.49 mW, 11.5% under release 1.2's
-64.94 mW.
+limits (runs/18, runs/19 and runs/21; physical plan, Clock power, Tie cells,
+Spare groups and Timing ECO). The clock tree is built from smaller buffers
+and balanced again, ties are shared by up to 8 pins within 100 um, and 72
+spare groups are placed. Power at the workload is 57.49 mW, 11.5% under
+release 1.2's 64.94 mW.
 
-Run 19, the working build of the flow of commit e152e98, ran `make signoff`
-with DRC on the kit's main and extra rules and renewed `runs/signoff.csv`:
-SIGNOFF PASS, 30 checks passed, DRC 0 markers, and the power goal of
-58.4 mW met. One project check fails on it
-(`make clock-rule`, listed in `signoff/pending` and under open items). A
-clean clone of the flow rebuilt run 19's layout byte for byte, and
-`signoff run --release` passed on that build, with the record check equal to
-run 19's figures (runs/20). The full `make signoff` of a clean checkout of the
-release commit has not run, so release 1.3 is not cut; that build takes
-about three and a half hours.
+Run 21 is the layout of record: run 19's database up to the final stage,
+with the timing ECO of commit 74fe2e4. That ECO puts the trunk rule on a
+clock net that its balance edit leaves driving buffers only, gives a data pin
+under 0.05 ns of extracted hold a delay cell of its own, and counts fanout
+without antenna diodes. In the working build, `signoff run` with every check
+but DRC passed (29 checks) and renewed `runs/signoff.csv`, and every project
+check on the final layout passed, `make clock-rule` included. Run 19's DRC
+on the kit's main and extra rules found 0 markers on the layout before this
+ECO; run 21's layout is checked by DRC in the release build, a clean
+checkout of the release commit running `make signoff` from an empty build
+folder, which takes about three and a half hours (runs/22, once run).
 
 **Release 1.2 is commit 80cb66e, signed off**, and is the release in force.
 It is release 1.1's layout with one functional change made as an ECO on its
@@ -52,42 +53,43 @@ own commit.
 
 ## Targets and results
 
-Measured on run 19, the working build of the flow of commit e152e98, unless
-the row says otherwise. Its figures are in `runs/signoff.csv`; runs/19 sets
+Measured on run 21, the working build of the flow of commit 74fe2e4 (run 19's
+database up to the final stage, and the ECO of 74fe2e4), unless the row says
+otherwise. Its figures are in `runs/signoff.csv`; runs/19 and runs/21 set
 them against release 1.2's (runs/17).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 19 | e152e98 |
-| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | e152e98 |
-| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 19 | e152e98 |
+| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 21 | 74fe2e4 |
+| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | 74fe2e4 |
+| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 21 | 74fe2e4 |
 | OFFSETS | 1 to 3 | 3 built; 1 and 2 pass the bench | `make offsets` | b62e358 |
-| power at the workload (project goal) | 58.4 mW (release 1.2: 64.94) | 57.49 mW: macros 21.54, sequential 16.60, clock network 9.13, combinational 10.23 | `signoff` power and goals, `make power-report`, run 19 | e152e98 |
-| placed cells | about 30,000 | 31,355 (release 1.2: 34,038), of them 943 ties and 792 spare cells; 23,880 synthesized | `signoff` size and placement, run 19 | e152e98 |
-| cell area | reported against release 1.2 | 564,817 um2 (release 1.2: 621,864), of it 6,844 in ties and 12,019 in spare groups | `signoff` placement, `make tie-spare-check`, run 19 | e152e98 |
-| tie cells | up to 8 pins within 100 um (physical plan) | 943 ties (release 1.2: 4,611), 6,479 tied pins, largest fanout 8, farthest pin 93.3 um | `make tie-spare-check`, run 19 | e152e98 |
-| spare groups | one per 150 um square outside the SRAM halos | 72 groups of 11 cells, every input tied, outputs open, no spare flop on a chain or a clock net | `make tie-spare-check`, run 19 | e152e98 |
-| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um; outline and every pin equal to release 1.2's | `signoff` goals, `make boundary-compare`, run 19 | e152e98 |
-| utilization as specified | 46% | 45.91% (49.73% with every cell but fill) | `make final-scripts`, run 19 | e152e98 |
-| setup, every mode and corner | >= 0; func slow at least +0.20 ns | +0.3130 ns (func slow), +1.3438 (typ), +1.8898 (fast); shift +4.4685; TNS 0 | `signoff`, run 19 | e152e98 |
-| hold, every mode and corner | >= 0 | +0.0169 ns (worst), func +0.0169 (fast), +0.0489 (typ), +0.0862 (slow); shift fast +0.0169; TNS 0 | `signoff`, run 19 | e152e98 |
-| transition, capacitance, fanout | 0.64 ns (SDC), Liberty | 0 over (electrical 19 of 19) | `signoff` electrical, run 19 | e152e98 |
-| global-route overflow | 0 | 0 | flow, run 19 | e152e98 |
-| static IR drop | 3% per rail | 0.15% (1.76 mV) at 57.5 mW | `signoff` ir, run 19 | e152e98 |
-| LVS | clean | pass (11 of 11) | `signoff` lvs, run 19 | e152e98 |
-| DRC (main and extra rules) | clean | 0 markers, 862 rules | `signoff` drc, run 19 | e152e98 |
-| pix_clk register skew (own check) | 0.35 ns | 0.283 ns at slow, 0.142 at fast | `make final-scripts`, run 19 | e152e98 |
-| clock balance from the tree stage | the ECO makes no clock edit | spread 0.283 ns after the tree, 0.300 after global route, 0.302 at the ECO's first measurement; the ECO gave 6 `u_sequencer` registers a clock buffer of their own (missed) | flow logs, run 19 | e152e98 |
-| clock nets on the trunk rule | every net above the leaves, 0.42 um kept | 869 of 870 nets (102.8 mm); 0 of 7,456 segments closer than 0.42 um; the net that the ECO's 6 buffers hang on is not on the rule (missed, `signoff/pending`) | `make clock-rule`, run 19 | e152e98 |
-| leaf clock nets | the four long `u_sequencer` leaves shorter (0.64 to 1.18 mm) | longest leaf 421 um (a `u_sequencer` group); the groups' long wires are trunk nets on the rule | `make power-report`, run 19 | e152e98 |
-| u_current register array density | under 80% (89% on run 13) | 78.7% of the line clock net's box (90.3% on release 1.2's final DEF) | `make cell-density`, run 19 | e152e98 |
-| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.438 to 0.637 ns at slow | `make final-scripts`, run 19 | e152e98 |
-| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated; spare flops on none | `make final-scripts`, run 19 | e152e98 |
-| views against flat timing (own check) | 35 ps | func 5.1 ps at slow, 4.7 typical, 3.3 fast; shift 5.1, 4.7, 3.3 | `make views-check`, run 19 | e152e98 |
-| LEF antenna data (own check) | every signal pin | 288 of 288 pins equal the database's cells | `make views-check`, run 19 | e152e98 |
-| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 19 | e152e98 |
-| APB settle wait (design review E1) | specification's edges | acknowledge, fetch and status checked at APB edges 2 to 20 after an APB reset, at the specified and at equal clocks | `signoff` bench, run 19 | e152e98 |
-| coverage and mutants | release 1.2's | lines 100%, branches 99.7%, mutants 96.7% (29 of 30), control 100% (20 of 20), mutant 105 caught | `signoff` coverage and mutants, run 19 | e152e98 |
+| power at the workload (project goal) | 58.4 mW (release 1.2: 64.94) | 57.49 mW: macros 21.54, sequential 16.60, clock network 9.13, combinational 10.22 | `signoff` power and goals, `make power-report`, run 21 | 74fe2e4 |
+| placed cells | about 30,000 | 31,346 (release 1.2: 34,038), of them 943 ties and 792 spare cells; 23,880 synthesized | `signoff` size and placement, run 21 | 74fe2e4 |
+| cell area | reported against release 1.2 | 564,763 um2 (release 1.2: 621,864), of it 6,844 in ties and 12,019 in spare groups | `signoff` placement, `make tie-spare-check`, run 21 | 74fe2e4 |
+| tie cells | up to 8 pins within 100 um (physical plan) | 943 ties (release 1.2: 4,611), 6,479 tied pins, largest fanout 8, farthest pin 93.3 um | `make tie-spare-check`, run 21 | 74fe2e4 |
+| spare groups | one per 150 um square outside the SRAM halos | 72 groups of 11 cells, every input tied, outputs open, no spare flop on a chain or a clock net | `make tie-spare-check`, run 21 | 74fe2e4 |
+| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um; outline and every pin equal to release 1.2's | `signoff` goals, `make boundary-compare`, run 21 | 74fe2e4 |
+| utilization as specified | 46% | 45.91% (49.73% with every cell but fill) | `make final-scripts`, run 21 | 74fe2e4 |
+| setup, every mode and corner | >= 0; func slow at least +0.20 ns | +0.2266 ns (func slow), +1.3422 (typ), +1.8887 (fast); shift +4.4652; TNS 0 | `signoff`, run 21 | 74fe2e4 |
+| hold, every mode and corner | >= 0 | +0.0500 ns (worst, shift fast, `scan_in[2]` to a `u_bank2` scan input), func +0.0549 (fast), +0.1092 (typ), +0.1826 (slow); TNS 0 | `signoff`, run 21 | 74fe2e4 |
+| transition, capacitance, fanout | 0.64 ns (SDC), Liberty | 0 over (electrical 19 of 19) | `signoff` electrical, run 21 | 74fe2e4 |
+| global-route overflow | 0 | 0 | flow, run 19 (run 21 keeps its global route) | e152e98 |
+| static IR drop | 3% per rail | 0.15% (1.76 mV) at 57.5 mW | `signoff` ir, run 21 | 74fe2e4 |
+| LVS | clean | pass (11 of 11) | `signoff` lvs, run 21 | 74fe2e4 |
+| DRC (main and extra rules) | clean | 0 markers, 862 rules, on run 19's layout; run 21's layout not yet checked (release build) | `signoff` drc, run 19 | e152e98 |
+| pix_clk register skew (own check) | 0.35 ns | 0.285 ns at slow, 0.142 at fast | `make final-scripts`, run 21 | 74fe2e4 |
+| clock balance from the tree stage | the ECO makes no clock edit | spread 0.283 ns after the tree, 0.300 after global route, 0.302 at the ECO's first measurement; the ECO gave 6 `u_sequencer` registers a clock buffer of their own, and their net took the trunk rule (missed) | flow logs, run 21 | 74fe2e4 |
+| clock nets on the trunk rule | every net above the leaves, 0.42 um kept | 870 of 870 nets (103.0 mm), the net that the ECO's 6 buffers hang on among them; 0 of 7,418 segments closer than 0.42 um | `make clock-rule`, run 21 | 74fe2e4 |
+| leaf clock nets | the four long `u_sequencer` leaves shorter (0.64 to 1.18 mm) | longest leaf 421 um (a `u_sequencer` group); the groups' long wires are trunk nets on the rule | `make power-report`, run 21 | 74fe2e4 |
+| u_current register array density | under 80% (89% on run 13) | 78.7% of the line clock net's box (90.3% on release 1.2's final DEF) | `make cell-density`, run 21 | 74fe2e4 |
+| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.443 to 0.639 ns at slow | `make final-scripts`, run 21 | 74fe2e4 |
+| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated; spare flops on none | `make final-scripts`, run 21 | 74fe2e4 |
+| views against flat timing (own check) | 35 ps | func 5.1 ps at slow, 4.7 typical, 3.0 fast; shift 5.1, 4.7, 3.0 | `make views-check`, run 21 | 74fe2e4 |
+| LEF antenna data (own check) | every signal pin | 288 of 288 pins equal the database's cells | `make views-check`, run 21 | 74fe2e4 |
+| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 21 | 74fe2e4 |
+| APB settle wait (design review E1) | specification's edges | acknowledge, fetch and status checked at APB edges 2 to 20 after an APB reset, at the specified and at equal clocks | `signoff` bench, run 21 | 74fe2e4 |
+| coverage and mutants | release 1.2's | lines 100%, branches 99.7%, mutants 96.7% (29 of 30), control 100% (20 of 20), mutant 105 caught | `signoff` coverage and mutants, run 21 | 74fe2e4 |
 
 The placed-cell estimate of the statement of work is about 30,000. The
 specification's size check has a ceiling of 60,000 cells (`cells`), twice
@@ -107,7 +109,7 @@ script; `signoff`'s clocks check also holds the registers' clock pins to
 `make views` builds the views for chip integration into `build/views` from
 the timing ECO's final database, and `make signoff` builds and checks them.
 The LEF abstract and the Liberty models are committed under `views/` as
-generated files, at present from run 19's layout; every full sign-off run
+generated files, at present from run 21's layout; every full sign-off run
 compares them with the ones just built, and `make boundary-compare` holds the
 LEF's outline and pins to release 1.2's (`views/boundary_release_1_2.txt`).
 From a clean checkout, `make eco views` builds them in about an hour and
@@ -172,10 +174,11 @@ signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. In the working
 build of run 19, the flow to the final layout took 1 hour 40 minutes on 8
 threads (47 minutes of it the ECO's three rounds), and `make signoff` on that
 layout took 1 hour 51 minutes (`signoff run` 1 hour 48 minutes, 6,383 s of it
-DRC with the kit's extra rules). It exits non-zero while `make clock-rule`
-fails; every other step passed, each `-bad` twin failed as it should, and
-`make density` measured 8 of 9 layers outside the kit's global rules (no
-fill, as before).
+DRC with the kit's extra rules). Run 21's ECO (one round) and its final
+report, GDS and timing took 31 minutes; on its layout, `signoff run` without
+DRC took about 10 minutes, and every project check passed and each `-bad`
+twin failed as it should. `make density` measures 8 of 9 layers outside the
+kit's global rules (no fill, as before; run 19).
 
 The design has one level, so there is no flat-timing script.
 
@@ -190,7 +193,7 @@ The design has one level, so there is no flat-timing script.
 | `flow/` | constraints by mode, ORFS settings and hooks, floorplan generator |
 | `eco/` | release 1.2's functional ECO on release 1.1's routed database, kept as its record and as the template of the next metal-level change (not part of the build) |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the specification's limits and the list of open items (`pending`) |
+| `signoff/` | the sign-off configuration, the specification's limits, and the list of open items (`pending`) while any is open |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `views/` | LEF and Liberty views of the signed-off layout, generated by `make views` |
 | `runs/` | run records and the table of runs |
@@ -199,18 +202,17 @@ The design has one level, so there is no flat-timing script.
 
 - Release 1.3 is not cut. A clean checkout of the release commit has not run
   `make signoff` and `signoff run --release`; the figures above come from the
-  working build (run 19).
-- `make clock-rule` fails on run 19 (`signoff/pending`). The ECO measured a
-  register spread of 0.302 ns at its first extraction, over its 0.30 ns
-  guard, and gave six `u_sequencer` registers of
-  `clknet_2_0__leaf_u_sequencer/dependent_clk` a `sg13g2_buf_4` each. That
-  net then drives clock buffers without the trunk rule. The tree stage's own
-  balance (0.24 ns) left too little room for routing, and the ECO's clock
-  edit does not put the rule on the net it splits; either is the fix for the
-  next build.
-- The ECO counts antenna diodes on clock nets toward the fanout limit, which
-  sign-off leaves aside, so it called run 19 not clean and ran a third round
-  that changed nothing (339 s).
+  working build (run 21), and DRC has not run on run 21's layout.
+- The tree stage's balance (0.24 ns) leaves too little room for routing: the
+  ECO still measures a register spread of 0.302 ns at its first extraction,
+  over its 0.30 ns guard, and gives six `u_sequencer` registers of
+  `clknet_2_0__leaf_u_sequencer/dependent_clk` a `sg13g2_buf_4` each (the
+  target "the ECO makes no clock edit" is missed). That net now takes the
+  trunk rule (run 19 missed it, and `make clock-rule` failed there).
+- Setup at the slow corner is +0.2266 ns, above the 0.20 ns kept for the
+  release but under run 19's +0.3130: the ECO stops at its 0.22 ns target,
+  which run 21's single round met. Run 19's first round ended at +0.214 ns
+  with slew and fanout misses, and its second reached +0.313.
 - The clock's register spread is judged against the project's own 0.35 ns
   and the ECO's 0.30 ns, which are not a specification's target. The leaf
   nets stay on the default rule; the longest is 421 um.
@@ -236,8 +238,10 @@ The design has one level, so there is no flat-timing script.
   carries no fill. `make density` measures 8 of 9 layers outside the kit's
   global rules on run 13 (Metal2 11.8%, Metal4 10.4% against 35 to 60%,
   TopMetal2 empty); fill is left to the chip (integration notes).
-- Hold at the fast corner is thinner than release 1.2's (+0.0552 ns): see
-  the table, and runs/19 for the path.
+- Hold is +0.0500 ns at the fast corner (release 1.2: +0.0552 ns). The
+  ECO's hold guard holds data pins to 0.05 ns on its own extraction, and the
+  worst endpoint is now a scan input in shift mode, which the ECO does not
+  time (it times the func mode only).
 - The read data registers are not guided to their SRAM pins; in run 05 one
   was placed 350 um away. Timing closes with the early SRAM clock.
 - The flow steps that share ties, place spares, size and balance the clock
