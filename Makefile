@@ -13,6 +13,7 @@ include scripts/cells.mk
 include scripts/boundary.mk
 include scripts/power.mk
 include scripts/density.mk
+include scripts/antenna.mk
 include flow/views.mk
 
 .PHONY: all ci cases model-test bench mutants early check-floorplan

@@ -154,3 +154,112 @@ fast corner (``scan_out[3]``'s output delay), against run 19's.
 
 Not run on this layout: DRC. The release build runs it, in full with the
 kit's extra rules, from a clean checkout of the release commit.
+
+A tighter balance target at the tree stage (trial, not adopted)
+---------------------------------------------------------------
+
+The ECO's clock edit comes from the tree stage's balance, whose 0.24 ns
+target left a spread of 0.283 ns after the tree, 0.300 ns at global route
+and 0.302 ns at the ECO's first extraction. A scratch clone of e1b819a reran
+the tree stage and global route on run 19's placement, with
+``CLOCK_BALANCE_SPREAD`` at 0.20 ns (6 threads, 11 minutes). The
+stage-end reports (``clock_balance: cts`` and ``grt``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - balance target
+     - delay buffers
+     - spread after the tree, slow / fast (ns)
+     - spread at global route, slow / fast (ns)
+     - trunk nets on the rule
+   * - 0.24 ns (run 19)
+     - 191
+     - 0.283 / 0.146
+     - 0.300 / 0.169
+     - 869
+   * - 0.20 ns (trial)
+     - 173
+     - 0.331 / 0.136
+     - 0.323 / 0.140
+     - 851
+
+A tighter target alone is not the fix. The trial's balance passes ended
+with no group left to delay (latest register 2.492 ns at the slow corner),
+yet the stage's report read the earliest register at 2.163 ns, 0.33 ns
+before the latest. The registers' clock arrivals on both tree-stage
+databases (slow corner, placement parasitics, late rising arrival, grouped
+by the clock gate that each register's tree traces back to) show why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (clock gate)
+     - registers
+     - run 19, earliest to latest (ns)
+     - trial, earliest to latest (ns)
+   * - ``u_sequencer/u_block_gate``
+     - 48
+     - 2.386 to 2.683
+     - 2.271 to 2.568
+   * - ``u_sequencer/u_walk_gate``
+     - 36
+     - 2.433 to 2.683
+     - 2.330 to 2.581
+   * - ``u_sequencer/u_dependent_gate``
+     - 22
+     - 2.399 to 2.619
+     - 2.399 to 2.619
+   * - every register clock pin outside ``u_apb``, spares and SRAMs aside
+     - 4,136
+     - 2.386 to 2.683
+     - 2.271 to 2.619
+
+The earliest registers of the clock belong to the ``u_sequencer`` groups,
+and each of those groups spans 0.22 to 0.30 ns by itself. Their long leaves
+were split at the tree stage, so some of their registers sit one
+``sg13g2_buf_4`` deeper than the rest. The balance delays a whole group at
+its gate, and only while the group's own latest register stays no later
+than the clock's. A group whose own spread is near the target can therefore
+not be balanced by it, whatever the target. In the trial the block group
+was left one step (0.115 ns) earlier than in run 19. The fix for the next
+build is to balance inside such a group, at its leaf buffers, and not to
+tighten the target.
+
+Antenna ratios under a strict reading of the kit's deck (``make antenna-strict``)
+----------------------------------------------------------------------------------
+
+Sign-off's closing notes say that the kit's antenna deck counts a gate as
+protected once its net reaches a diffusion, even where only a higher metal
+joins them, and give three edits of the deck that drop this. ``make
+antenna-strict`` (new, ``scripts/antenna_strict.py``) applies them to a
+run-time copy of the kit's deck in the build folder, runs it on the final
+GDS, names the placed instance that holds each marked gate, and holds every
+gate to the kit's ratio of 200. Its ``-bad`` twin gives it a copy of the
+deck in which the first edit's text is changed, and the check refuses it
+(each edit must match once). On run 21's GDS (886 s, one thread) it fails::
+
+    marked gates: 8 (36 markers), limit 200
+              gate at (um)    ratio  rules  instance
+    ( 2223.500,   84.690)    227.7      5  u_store/u_above/u_macro (RM_IHPSG13_1P_256x16_c2_bm_bist)
+    ( 2223.500,   86.502)    227.7      5  u_store/u_above/u_macro (RM_IHPSG13_1P_256x16_c2_bm_bist)
+    ( 2212.280,  281.080)    215.5      5  u_store/u_temporal2/u_macro (RM_IHPSG13_1P_256x16_c2_bm_bist)
+    ( 2212.280,  279.267)    215.5      5  u_store/u_temporal2/u_macro (RM_IHPSG13_1P_256x16_c2_bm_bist)
+    ( 2114.240,  124.550)    205.8      4  u_store/u_above/u_macro (RM_IHPSG13_1P_256x16_c2_bm_bist)
+    ( 2114.240,  122.738)    205.8      4  u_store/u_above/u_macro (RM_IHPSG13_1P_256x16_c2_bm_bist)
+    ( 1077.325,  106.855)    203.8      4  hold9059 (sg13g2_dlygate4sd3_1)
+    ( 1077.325,  108.820)    203.8      4  hold9059 (sg13g2_dlygate4sd3_1)
+    FAIL: 8 gates over the ratio of 200, worst 227.7 in u_store/u_above/u_macro (RM_IHPSG13_1P_256x16_c2_bm_bist)
+
+The gates come in pairs (two fingers of one input), so four inputs are over
+the ratio: three inputs of two record-store SRAMs, and the hold buffer on the
+``cur_data[4]`` input port's net. For the SRAM inputs, the nets were not
+identified (the gates lie inside the SRAM layout, 6 to 45 um from its pin
+edge). The hold buffer's net is driven from outside the block, so its
+diffusion is the chip's; the LEF gives the chip that pin's gate area.
+OpenROAD's ``check_antennas``, which is both the flow's antenna check and
+sign-off's, passes all four. The kit's antenna deck without the edits was
+not run on this GDS. The closing notes let a ratio of up to 220 stand; the
+worst, 227.7, is over that too. This is a listed miss. The fix
+for the next build is antenna repair with a ratio margin on the nets into the
+SRAMs (``repair_antennas -ratio_margin``) in the route stage and the ECO.

@@ -77,6 +77,7 @@ them against release 1.2's (runs/17).
 | global-route overflow | 0 | 0 | flow, run 19 (run 21 keeps its global route) | e152e98 |
 | static IR drop | 3% per rail | 0.15% (1.76 mV) at 57.5 mW | `signoff` ir, run 21 | 74fe2e4 |
 | LVS | clean | pass (11 of 11) | `signoff` lvs, run 21 | 74fe2e4 |
+| antenna ratio, kit's deck read strictly (own check) | 200 | 4 inputs over: 227.7, 215.5 and 205.8 on three record-store SRAM inputs, 203.8 on the hold buffer of the `cur_data[4]` input (missed); `signoff`'s antenna check and the flow's pass | `make antenna-strict`, run 21 | 74fe2e4 |
 | DRC (main and extra rules) | clean | 0 markers, 862 rules, on run 19's layout; run 21's layout not yet checked (release build) | `signoff` drc, run 19 | e152e98 |
 | pix_clk register skew (own check) | 0.35 ns | 0.285 ns at slow, 0.142 at fast | `make final-scripts`, run 21 | 74fe2e4 |
 | clock balance from the tree stage | the ECO makes no clock edit | spread 0.283 ns after the tree, 0.300 after global route, 0.302 at the ECO's first measurement; the ECO gave 6 `u_sequencer` registers a clock buffer of their own, and their net took the trunk rule (missed) | flow logs, run 21 | 74fe2e4 |
@@ -153,7 +154,7 @@ supply), `signoff run --early` on the placed database and the floorplan
 check. Other targets: `make loop`, `make scan-sim`, `make xcheck`,
 `make offsets`, `make utilization`, `make clock-skew`, `make clock-rule`,
 `make views-check`, `make apb-cases`,
-`make density` (the project's own checks and measurements, each with a
+`make density`, `make antenna-strict` (the project's own checks and measurements, each with a
 `-bad` twin that shows it failing), `make flow-test` (the flow's checks on
 broken inputs).
 
@@ -203,12 +204,27 @@ The design has one level, so there is no flat-timing script.
 - Release 1.3 is not cut. A clean checkout of the release commit has not run
   `make signoff` and `signoff run --release`; the figures above come from the
   working build (run 21), and DRC has not run on run 21's layout.
+- `make antenna-strict` fails on run 21. It runs the kit's antenna deck with
+  the edits that sign-off's closing notes give, so that a gate whose net
+  reaches its driver only through a higher metal is judged on the lower
+  layers too. Four inputs are over the ratio of 200: three record-store SRAM
+  inputs (227.7, 215.5, 205.8) and the hold buffer on `cur_data[4]`'s net
+  (203.8), whose driver is outside the block (runs/21). Sign-off's antenna
+  check and the flow's are OpenROAD's `check_antennas`, which passes them
+  (tool: it does not judge these gates so), so sign-off's verdict does not
+  include this; the project's check stands in (`signoff/pending`) and is
+  not part of `make signoff`. The fix for the next build is antenna repair
+  with a ratio margin on the SRAM inputs.
 - The tree stage's balance (0.24 ns) leaves too little room for routing: the
   ECO still measures a register spread of 0.302 ns at its first extraction,
   over its 0.30 ns guard, and gives six `u_sequencer` registers of
   `clknet_2_0__leaf_u_sequencer/dependent_clk` a `sg13g2_buf_4` each (the
   target "the ECO makes no clock edit" is missed). That net now takes the
-  trunk rule (run 19 missed it, and `make clock-rule` failed there).
+  trunk rule (run 19 missed it, and `make clock-rule` failed there). A
+  tighter target is no cure: at 0.20 ns a trial read 0.331 ns after the tree
+  stage. The `u_sequencer` gate groups span 0.22 to 0.30 ns by themselves,
+  since their long leaves were split, and a group is balanced only as a
+  whole (runs/21). The next build should balance inside such a group.
 - Setup at the slow corner is +0.2266 ns, above the 0.20 ns kept for the
   release but under run 19's +0.3130: the ECO stops at its 0.22 ns target,
   which run 21's single round met. Run 19's first round ended at +0.214 ns
