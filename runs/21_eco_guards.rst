@@ -258,8 +258,13 @@ identified (the gates lie inside the SRAM layout, 6 to 45 um from its pin
 edge). The hold buffer's net is driven from outside the block, so its
 diffusion is the chip's; the LEF gives the chip that pin's gate area.
 OpenROAD's ``check_antennas``, which is both the flow's antenna check and
-sign-off's, passes all four. The kit's antenna deck without the edits was
-not run on this GDS. The closing notes let a ratio of up to 220 stand; the
-worst, 227.7, is over that too. This is a listed miss. The fix
+sign-off's, passes all four. The kit's antenna deck without the edits, run
+on the same GDS outside the project's targets (about 15 minutes), marks only
+the hold buffer on ``cur_data[4]``'s net, at the same 203.8: inside the
+block that net has no diffusion at all, and the block's wire alone takes the
+gate over the ratio. The chip's driver is joined to it only through the
+chip's metal, and the LEF's antenna data carries no metal area (listed in
+the README), so the chip's tools will not see this ratio either. The closing
+notes let a ratio of up to 220 stand; the worst, 227.7, is over that too. This is a listed miss. The fix
 for the next build is antenna repair with a ratio margin on the nets into the
 SRAMs (``repair_antennas -ratio_margin``) in the route stage and the ECO.

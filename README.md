@@ -209,7 +209,10 @@ The design has one level, so there is no flat-timing script.
   reaches its driver only through a higher metal is judged on the lower
   layers too. Four inputs are over the ratio of 200: three record-store SRAM
   inputs (227.7, 215.5, 205.8) and the hold buffer on `cur_data[4]`'s net
-  (203.8), whose driver is outside the block (runs/21). Sign-off's antenna
+  (203.8), whose driver is outside the block. The kit's deck without the
+  edits marks that last one too: the block's own wire on `cur_data[4]`
+  takes that gate over the ratio, which the LEF's antenna data (gate and
+  diffusion areas only) does not show the chip (runs/21). Sign-off's antenna
   check and the flow's are OpenROAD's `check_antennas`, which passes them
   (tool: it does not judge these gates so), so sign-off's verdict does not
   include this; the project's check stands in (`signoff/pending`) and is
