@@ -114,6 +114,14 @@ the same sums itself from the cells on each pin's net in the database and the
 cell LEFs' own figures, and fails on any pin whose figure is missing or
 different.
 
+The LEF gives no metal area behind a pin, and one input's own wire already
+breaks the ratio. On run 21, ``cur_data[4]``'s net inside the block ends on
+one ``sg13g2_dlygate4sd3_1`` with no diode, and the kit's antenna deck, run
+on the block's GDS alone, reads a cumulative ratio of 203.8 against 200 at
+that gate (runs/21). The chip should join its driver to ``cur_data[4]`` on
+Metal2 or Metal3, or put a diode beside the pin, and check that net in its
+flat GDS.
+
 .. list-table::
    :header-rows: 1
 
