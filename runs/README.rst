@@ -244,5 +244,14 @@ standard-cell area placed in the core.
      - 0
      - not run (release build)
      - 564,763 (cells)
+   * - 22 release 1.3: clean checkout of e1b819a, ``make signoff``, then ``signoff run --release``
+     - e1b819a
+     - ``make signoff`` from an empty build folder (220 min, exit 0), SIGNOFF PASS (31 passed); ``--release``: SIGNOFF PASS (31 passed, record 22 of 22); DEF equal to run 21's
+     - +0.2266
+     - 0
+     - +0.0549 (shift: +0.0500)
+     - 0
+     - 0 markers (main and extra rules)
+     - 564,763 (cells)
 
 Each run has a record beside this table.

@@ -10,28 +10,25 @@ about 30,000 placed cells.
 
 ![layout](runs/layout.png)
 
-**Release 1.3, candidate: the rebuilt layout.** The block is rebuilt from
-synthesis with release 1.2's APB change in the RTL, to recover power and area
-without giving back margin, in the same outline, with the same pins and
-limits (runs/18, runs/19 and runs/21; physical plan, Clock power, Tie cells,
-Spare groups and Timing ECO). The clock tree is built from smaller buffers
-and balanced again, ties are shared by up to 8 pins within 100 um, and 72
-spare groups are placed. Power at the workload is 57.49 mW, 11.5% under
-release 1.2's 64.94 mW.
+**Release 1.3 is commit e1b819a, signed off**, and is the release in force.
+The block is rebuilt from synthesis with release 1.2's APB change in the
+RTL, to recover power and area without giving back margin, in the same
+outline, with the same pins and limits (runs/18, runs/19 and runs/21;
+physical plan, Clock power, Tie cells, Spare groups and Timing ECO). The
+clock tree is built from smaller buffers and balanced again, ties are shared
+by up to 8 pins within 100 um, and 72 spare groups are placed. Power at the
+workload is 57.49 mW, 11.5% under release 1.2's 64.94 mW.
 
-Run 21 is the layout of record: run 19's database up to the final stage,
-with the timing ECO of commit 74fe2e4. That ECO puts the trunk rule on a
-clock net that its balance edit leaves driving buffers only, gives a data pin
-under 0.05 ns of extracted hold a delay cell of its own, and counts fanout
-without antenna diodes. In the working build, `signoff run` with every check
-but DRC passed (29 checks) and renewed `runs/signoff.csv`, and every project
-check on the final layout passed, `make clock-rule` included. Run 19's DRC
-on the kit's main and extra rules found 0 markers on the layout before this
-ECO; run 21's layout is checked by DRC in the release build, a clean
-checkout of the release commit running `make signoff` from an empty build
-folder, which takes about three and a half hours (runs/22, once run).
+A clean checkout of e1b819a ran `make signoff` from an empty build folder to
+SIGNOFF PASS in 3 hours 40 minutes (31 checks passed; DRC on the kit's main
+and extra rules, 0 markers; every project check in the target passed), and
+`signoff run --release` passed on the same build (31 checks, record 22 of 22
+against run 21's figures). That build's layout is byte for byte run 21's,
+the working build's layout of record (runs/22). Later commits add records
+and `make antenna-strict`, a stricter antenna check that fails on this
+layout (open items).
 
-**Release 1.2 is commit 80cb66e, signed off**, and is the release in force.
+**Release 1.2 is commit 80cb66e, signed off**, the previous release.
 It is release 1.1's layout with one functional change made as an ECO on its
 routed database: after an APB reset the APB side ignores the configuration
 acknowledge until edge 18, as the interface specification has it
@@ -56,7 +53,9 @@ own commit.
 Measured on run 21, the working build of the flow of commit 74fe2e4 (run 19's
 database up to the final stage, and the ECO of 74fe2e4), unless the row says
 otherwise. Its figures are in `runs/signoff.csv`; runs/19 and runs/21 set
-them against release 1.2's (runs/17).
+them against release 1.2's (runs/17). Release 1.3's clean build (run 22,
+commit e1b819a) rebuilt the same layout byte for byte, and its sign-off
+matched these figures (record 22 of 22).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -78,7 +77,7 @@ them against release 1.2's (runs/17).
 | static IR drop | 3% per rail | 0.15% (1.76 mV) at 57.5 mW | `signoff` ir, run 21 | 74fe2e4 |
 | LVS | clean | pass (11 of 11) | `signoff` lvs, run 21 | 74fe2e4 |
 | antenna ratio, kit's deck read strictly (own check) | 200 | 4 inputs over: 227.7, 215.5 and 205.8 on three record-store SRAM inputs, 203.8 on the hold buffer of the `cur_data[4]` input (missed); `signoff`'s antenna check and the flow's pass | `make antenna-strict`, run 21 | 74fe2e4 |
-| DRC (main and extra rules) | clean | 0 markers, 862 rules, on run 19's layout; run 21's layout not yet checked (release build) | `signoff` drc, run 19 | e152e98 |
+| DRC (main and extra rules) | clean | 0 markers, 862 rules | `signoff` drc, `make signoff` of the release build, run 22 | e1b819a |
 | pix_clk register skew (own check) | 0.35 ns | 0.285 ns at slow, 0.142 at fast | `make final-scripts`, run 21 | 74fe2e4 |
 | clock balance from the tree stage | the ECO makes no clock edit | spread 0.283 ns after the tree, 0.300 after global route, 0.302 at the ECO's first measurement; the ECO gave 6 `u_sequencer` registers a clock buffer of their own, and their net took the trunk rule (missed) | flow logs, run 21 | 74fe2e4 |
 | clock nets on the trunk rule | every net above the leaves, 0.42 um kept | 870 of 870 nets (103.0 mm), the net that the ECO's 6 buffers hang on among them; 0 of 7,418 segments closer than 0.42 um | `make clock-rule`, run 21 | 74fe2e4 |
@@ -201,9 +200,6 @@ The design has one level, so there is no flat-timing script.
 
 ## Open items and known weaknesses
 
-- Release 1.3 is not cut. A clean checkout of the release commit has not run
-  `make signoff` and `signoff run --release`; the figures above come from the
-  working build (run 21), and DRC has not run on run 21's layout.
 - `make antenna-strict` fails on run 21. It runs the kit's antenna deck with
   the edits that sign-off's closing notes give, so that a gate whose net
   reaches its driver only through a higher metal is judged on the lower
