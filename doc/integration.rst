@@ -456,7 +456,9 @@ Resets
 
 Both resets are asynchronous when asserted and are released through a
 synchronizer of their own clock. Each must be held low for at least 4 cycles
-of its own clock with that clock running. They may be asserted in any order.
+of its own clock with that clock running, and ``pix_clk`` must also run for at
+least 4 cycles while ``apb_presetn`` is low. They may be asserted in any
+order.
 After a pixel reset the reader must start every stream again at the
 beginning of a frame, and records still inside the block are lost. The
 interface specification gives the exact edge at which the streams are first

@@ -434,7 +434,9 @@ at the end of the setup phase and leaves a register in the access phase;
 ``apb_pready`` and ``apb_pslverr`` are registers too. A write takes effect at
 the clock edge that completes it.
 
-``apb_pslverr`` is set, and nothing is written, for:
+``apb_pslverr`` is decided with ``apb_prdata``, at the end of the setup
+phase, so an ``APPLY`` is refused when busy is set there. It is set, and
+nothing is written, for:
 
 * an address that is not in the map or not a multiple of 4 (a read returns 0);
 * a write to ``ID``, ``STATUS`` or ``FRAMES``;
@@ -456,11 +458,13 @@ staging registers, which reads return), then writes ``APPLY``. Apply copies
 the staging registers and the tag into the snapshot, sets snapshot valid and
 starts a transfer into the pixel domain. The busy bit is set from the apply
 until the transfer's handshake has finished in both directions, about
-7 ``apb_pclk`` cycles and 4 ``pix_clk`` cycles. The pixel side keeps the
-copy and uses it from the next frame start on. ``STATUS`` then reports the
-tag and the frame number at which it took effect. A second apply between two
-frame starts replaces the first. Staging writes during a transfer are allowed
-and change only the staging registers.
+7 ``apb_pclk`` cycles and 4 ``pix_clk`` cycles. The edges given under
+Configuration after an APB reset and First beat after a pixel reset hold for
+every transfer. The pixel side keeps the copy and uses it from the next frame
+start on. ``STATUS`` then reports the tag and the frame number at which it
+took effect. A second apply between two frame starts replaces the first.
+Staging writes during a transfer are allowed and change only the staging
+registers.
 
 After a pixel reset the pixel side asks for the snapshot. The APB side answers
 by starting a transfer as soon as snapshot valid is set, busy is clear and no
@@ -477,8 +481,8 @@ them changes and no status transfer is in flight. Changes that come faster are
 merged, and the newest values arrive. A frame counts as completed when the
 decision of its last block is made. ``IRQ_STATUS`` bit 0 is set when a status
 transfer brings a frame count that differs from the one in ``FRAMES``. A read
-of ``STATUS`` or ``FRAMES`` in the cycle that a status transfer lands returns
-either the old or the new value.
+of ``STATUS``, ``FRAMES`` or ``IRQ_STATUS`` in the cycle that a status
+transfer lands returns either the old or the new value.
 
 Temporal-valid
 ~~~~~~~~~~~~~~
@@ -496,8 +500,11 @@ Resets
 ``pix_rst_n`` and ``apb_presetn`` act asynchronously when asserted and are
 released through a two-stage synchronizer of their own clock. Each must be
 held low for at least 4 cycles of its own clock, with that clock running, so
-that the synchronizer stages of the handshakes are refilled. The other clock
-may be stopped. In ``test_mode`` the synchronizers are bypassed.
+that the synchronizer stages of the handshakes are refilled. ``apb_pclk``
+may be stopped during a pixel reset. ``pix_clk`` must give at least 4 rising
+edges while ``apb_presetn`` is low, so that the pixel side drops an
+acknowledge that the reset cut. In ``test_mode`` the synchronizers are
+bypassed.
 
 We number the rising edges of a side's own clock after its reset, with
 edge 1 the first edge that samples the reset pin high. The synchronizer
@@ -604,14 +611,12 @@ of that ``APPLY`` holds busy until the acknowledge is taken. The transfer
 starts at the first ``apb_pclk`` edge at which the synchronized fetch request
 is high, snapshot valid is set, busy reads clear and ``apb_psel`` is low.
 
-The wait is safe because the pixel side's own acknowledge is always low
-before an ``APPLY`` can complete after the reset. The reset cuts the request
-to low at once, and the pixel side drops its acknowledge by the third
-``pix_clk`` edge after that (the fourth in silicon), at most 5.3 ``apb_pclk``
-periods at the slowest pixel clock that the handshakes allow. The earliest
-``APPLY`` completes at edge 4, at least 7 ``apb_pclk`` periods after the
-reset fell, since ``apb_pready`` rises at edge 3 at the earliest. Only the APB side's synchronized copy of that acknowledge can
-still be high in the wait, and it is ignored.
+The wait is safe because ``pix_clk`` runs during the APB reset (Resets).
+The reset cuts the request to low at once, and the pixel side drops its
+acknowledge by the third ``pix_clk`` edge after that (the fourth in silicon),
+so the pixel side's own acknowledge is low before the reset ends. Only the
+APB side's synchronized copy of that acknowledge can still be high in the
+wait, and it is ignored.
 
 Status after an APB reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,8 +646,11 @@ Where requests meet
   counting every block still in flight, so no record is ever dropped.
 * ``APPLY`` against a transfer in flight: refused with ``apb_pslverr``.
   ``APPLY`` against a pending pixel request: one transfer serves both.
-* A status transfer landing during an APB read of ``STATUS`` or ``FRAMES``:
-  the order is free.
+* A status transfer landing during an APB read of ``STATUS``, ``FRAMES`` or
+  ``IRQ_STATUS``: the read returns either the old or the new value
+  (Status).
+* A status transfer that sets ``IRQ_STATUS`` bit 0 in the cycle of a write
+  that clears it leaves the bit set.
 * Reset during a transfer between the clocks: the receiver copies the sender's
   snapshot when its synchronized request rises, and the snapshot is not
   cleared by the sender's reset, so a copy is never mixed. After its own reset

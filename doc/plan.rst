@@ -23,8 +23,8 @@ Inside a pass, rows follow each other with no gap: the first block of a row is
 issued 18 cycles after the last block of the previous one, so a full-width row
 takes 240 x 18 = 4,320 cycles. A pass start costs more, because two rows of
 temporal records (2 x 240 beats) must arrive after the pass has started and
-before its first block. That is about 500 cycles at each of four pass starts,
-or 0.1% of the frame.
+before its first block. That takes at most 500 cycles at each of four pass
+starts (table below), or 0.1% of the frame.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +38,10 @@ or 0.1% of the frame.
    * - ``row_cycles``, full-width row to the next
      - 4,320
      - 4,583 (2,475,000 / 540)
+   * - pass start at width 240, every stream ready, from the last record of a
+       pass to the first record of the next
+     - 486
+     - 500
    * - cycles per frame at full rate, with pass starts
      - about 2,335,000
      - 2,475,000
@@ -47,8 +51,10 @@ or 0.1% of the frame.
 
 The workload run of the testbench prints ``FIGURE cycles_per_block`` (the mean
 interval between records inside block rows, inputs never stalled,
-``record_ready`` high) and ``FIGURE row_cycles`` (from the last record of one
-full-width row to the last record of the next, inside a pass).
+``record_ready`` high), ``FIGURE row_cycles`` (from the last record of one
+full-width row to the last record of the next, inside a pass) and
+``FIGURE pass_start_cycles`` (the longest pass start that reads temporal
+records, from the last record of a pass to the first record of the next).
 
 Units
 -----

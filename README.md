@@ -61,6 +61,7 @@ matched these figures (record 22 of 22).
 |---|---|---|---|---|
 | cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 21 | 74fe2e4 |
 | row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | 74fe2e4 |
+| pass start at width 240, every stream ready (plan) | 500 cycles | 486 | same | 74fe2e4 |
 | spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 21 | 74fe2e4 |
 | OFFSETS | 1 to 3 | 3 built; 1 and 2 pass the bench | `make offsets` | b62e358 |
 | power at the workload (project goal) | 58.4 mW (release 1.2: 64.94) | 57.49 mW: macros 21.54, sequential 16.60, clock network 9.13, combinational 10.22 | `signoff` power and goals, `make power-report`, run 21 | 74fe2e4 |
@@ -274,10 +275,23 @@ The design has one level, so there is no flat-timing script.
   computed but never decides the first beat, so that part catches none of
   the settle counter's faults. A status that lands after the wait is held to
   a window, since the specification gives no pixel edge for a frame's status
-  request. The edge at which `apb_pslverr` samples busy is not specified, so
-  `APPLY` refusals are not checked. The equal-clock part runs only if the
+  request. `apb_pslverr` samples busy at the end of the setup phase
+  (interface specification, APB transfers), but the run does not check
+  `APPLY` refusals against that edge. The equal-clock part runs only if the
   part at the specified clocks passes. `make apb-cases` never saw a transfer
   started twice, so its check for one is untested against a real case.
+- An APB reset needs at least 4 rising edges of `pix_clk` while
+  `apb_presetn` is low (interface specification, Resets). With `pix_clk`
+  stopped through the reset, the first `APPLY` after it is accepted but never
+  copied, and the pixel side runs on with the previous configuration. No
+  bench run stops `pix_clk`, so neither that loss nor the 4-edge bound is
+  checked by a project test. Both rest on the handshake logic as read and on
+  a unit-level simulation of `apb_registers` that is not in the repository
+  (the commit that states the limit gives its cases and results).
+- The plan bounds a pass start at width 240 to 500 cycles; the workload run
+  measures 486 (`FIGURE pass_start_cycles`), but fails a pass start only
+  above 2 x width + 36 = 516 cycles, so the 500-cycle bound is held by the
+  recorded figure and not by a failing check.
 - The `apb_reset` run now takes about 4 s instead of 0.3 s, because the
   sign-off tool allows 12 bench runs and the new checks went into it.
 - Release 1.2's ECO changed base layers, since that layout had no spare
