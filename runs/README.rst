@@ -253,5 +253,14 @@ standard-cell area placed in the core.
      - 0
      - 0 markers (main and extra rules)
      - 564,763 (cells)
+   * - 23 rebuild on a new machine: ``make eco views`` of b778538 (release 1.3's flow inputs), ``signoff --only antenna``, ``make antenna-strict``
+     - b778538
+     - ECO database and views from an empty build folder (63 min); views equal to the committed ones; sign-off's antenna check passes; ``make antenna-strict`` fails as on run 21
+     - +0.227 (flow)
+     - 0
+     - +0.054 (flow)
+     - not run
+     - not run
+     - not run
 
 Each run has a record beside this table.

@@ -213,7 +213,9 @@ The design has one level, so there is no flat-timing script.
   check and the flow's are OpenROAD's `check_antennas`, which passes them
   (tool: it does not judge these gates so), so sign-off's verdict does not
   include this; the project's check stands in (`signoff/pending`) and is
-  not part of `make signoff`. The fix for the next build is antenna repair
+  not part of `make signoff`. Run 23 (the same layout, rebuilt) tried
+  sign-off's antenna check again with `signoff` 1.6d: it passes, and
+  `make antenna-strict` marks the same gates. The fix for the next build is antenna repair
   with a ratio margin on the SRAM inputs.
 - The tree stage's balance (0.24 ns) leaves too little room for routing: the
   ECO still measures a register spread of 0.302 ns at its first extraction,
