@@ -437,6 +437,33 @@ the estimates before routing read less than the extracted wires on long
 nets. The ECO on the routed database repairs what the extraction still
 finds over 0.64 ns.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The kit allows a gate a cumulative ratio of 200 between the metal joined to
+it and its gate area, where no diffusion is joined. Read strictly, as the kit's
+deck is in ``make antenna-strict``, a driver or diode protects a gate only
+from the metal layer at which it is joined. The SRAM abstracts give each input
+its gate area and the ratio of its own wire inside the macro
+(``ANTENNAMAXAREACAR``), and OpenROAD's antenna check stops there. It does
+not see at which layer the block's wire meets the driver, so it passed SRAM
+inputs that the strict reading puts at up to 227.7.
+
+Every SRAM input, tied ones included, therefore gets an ``sg13g2_antennanp``
+of its own in front of its pin, just outside the halo. Every gate that an SRAM
+output drives gets one beside it. The diodes go in after the repairs at global
+route and ahead of antenna repair (``flow/sram_diodes.tcl``), and the ECO
+gives one to any gate that its repairs put on an SRAM output. Only the branch
+between the pin and its diode is then unprotected. The tightest SRAM input
+is ``A_ADDR[5]``, with 0.2009 um2 of gate and an own ratio of 70.2, so a
+branch at the minimum width of 0.20 um may be (200 - 70.2) x 0.2009 / 0.20 =
+130 um long. The 40 um halo and a reach of 40 um beyond it leave 50 um of
+that for detours. Legalization moved diodes by up to 35 um at the window
+SRAMs' pin rows, where the bank logic is dense.
+
+A diode is no load for fanout, as in sign-off. This includes the tie nets,
+which carry up to 8 pins and as many diodes.
+
 Timing ECO
 ~~~~~~~~~~
 
@@ -578,7 +605,10 @@ F comes from the Liberty. The kit's tie cells carry no limits on their output
 pins, so the library defaults apply: a maximum fanout of 8 with a fanout load
 of 1 on every input, and a maximum capacitance of 0.3 pF. The slow and the
 fast Liberty give the same values, so F = 8 at both corners. The capacitance
-alone would allow 25 loads of the largest tied pin.
+alone would allow 25 loads of the largest tied pin. The antenna diodes at the
+SRAMs' tied inputs are not among a tie's F pins, because sign-off counts
+fanout without them, and sign-off's electrical check holds the capacitance
+that they and their wires add.
 
 D is bounded twice. For the capacitance, a tie with F loads that are all
 within D has at most F x D of wire, since no tree over those pins is longer

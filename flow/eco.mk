@@ -3,7 +3,7 @@
 ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/disparity_estimator/$(ECO_VARIANT)
 ECO_INPUTS := $(FLOW_ROOT)/flow/eco.mk $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_setup.tcl $(FLOW_ROOT)/flow/eco_balance.tcl \
-  $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco_timing.tcl \
+  $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco_timing.tcl $(FLOW_ROOT)/flow/sram_diodes.tcl \
   $(FLOW_ROOT)/flow/clock_report.tcl $(FLOW_ROOT)/flow/clock_arrival.tcl \
   $(wildcard $(FLOW_ROOT)/flow/*.sdc)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUNDS=5 ECO_SETUP_TARGET=0.22 \

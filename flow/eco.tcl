@@ -1,6 +1,7 @@
 # Timing ECO of the routed database against extracted parasitics at the slow, typical and fast corners
 source $::env(FLOW_DIR)/eco_setup.tcl
 source $::env(FLOW_DIR)/eco_balance.tcl
+source $::env(FLOW_DIR)/sram_diodes.tcl
 
 ::eco_read_design $::env(ECO_SOURCE)/6_final.odb
 set block [ord::get_db_block]
@@ -170,6 +171,9 @@ while {(![::eco_clean $figures] || [llength $early] || [llength $held]) && $roun
     repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) -verbose
   }
 
+  # A new gate on an SRAM output takes a diode too
+  ::sram_diodes $block sram_diode_eco$round
+
   # Legalize the new and resized cells only
   set edited [::eco_edited $block $snapshot]
   set locked {}
@@ -260,5 +264,6 @@ close $changes
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+::sram_diode_report $block $::env(REPORTS_DIR)/6_eco_sram_diodes.rpt
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -43,7 +43,8 @@ PLACE_REPAIR_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/place_repa
 CTS_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \
   $(FLOW_ROOT)/flow/clock_sizing.tcl $(FLOW_ROOT)/flow/clock_balance.tcl \
   $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/clock_arrival.tcl
-GRT_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/grt_post.tcl
+GRT_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/grt_post.tcl \
+  $(FLOW_ROOT)/flow/sram_diodes.tcl
 ROUTE_INPUTS := $(FLOW_ROOT)/flow/backend.mk
 FINAL_INPUTS := $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/power_sources.py $(FLOW_ROOT)/flow/final_supply.tcl
 LATER_STAMPS = $(addprefix $(FLOW_STAMPS)/,place_repair cts grt route final)
@@ -59,7 +60,7 @@ up_to_date = [ -f $(1) ] && [ "$$(cat $(1))" = "$(2)" ] && [ -f $(3) ]
 
 .PHONY: synth floorplan place flow-geometry flow-picture flow-check flow-test
 .PHONY: place-repair cts grt route final backend signoff signoff-run flow-layer-rc
-.PHONY: floorplan-too-small flow-check-broken flow-sdc-broken flow-macro-broken flow-supply-broken
+.PHONY: floorplan-too-small flow-check-broken flow-sdc-broken flow-macro-broken flow-supply-broken flow-diodes-broken
 
 synth:
 	@mkdir -p $(FLOW_STAMPS)
@@ -271,5 +272,13 @@ flow-supply-broken: place
 	  'source $(FLOW_TESTS)/pdn_without_sram_grid.tcl' 'pdngen' 'source $$::env(FLOW_DIR)/check_supply.tcl' \
 	  > $(FLOW_TESTS)/unreached.tcl
 	@$(call flow_expect_failure,$(ORFS) run RUN_SCRIPT=$(FLOW_TESTS)/unreached.tcl RUN_LOG_NAME_STEM=test_unreached,$(FLOW_TESTS)/unreached.log,$@ unreached SRAM,Check connectivity failed)
+
+flow-diodes-broken: grt
+	@mkdir -p $(FLOW_TESTS)
+	@printf '%s\n' 'source $$::env(SCRIPTS_DIR)/util.tcl' 'read_db $$::env(RESULTS_DIR)/5_1_grt.odb' \
+	  'source $$::env(FLOW_DIR)/sram_diodes.tcl' 'set block [ord::get_db_block]' \
+	  'odb::dbInst_destroy [$$block findInst sram_diode_1]' \
+	  '::sram_diode_report $$block $(FLOW_TESTS)/sram_diodes.rpt' > $(FLOW_TESTS)/diodes.tcl
+	@$(call flow_expect_failure,$(ORFS) run RUN_SCRIPT=$(FLOW_TESTS)/diodes.tcl RUN_LOG_NAME_STEM=test_diodes,$(FLOW_TESTS)/diodes.log,$@ lost diode,no diode within)
 
 flow-test: floorplan-too-small flow-check-broken flow-sdc-broken flow-macro-broken flow-supply-broken

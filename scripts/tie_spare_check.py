@@ -70,7 +70,7 @@ def read_liberty(path):
 
 
 def read_lef(paths):
-    """Each macro's size and its pins' direction and bounding box, in microns."""
+    """Each macro's size, class and its pins' direction and bounding box, in microns."""
     macros = {}
     for path in paths:
         macro = pin = None
@@ -80,10 +80,12 @@ def read_lef(paths):
             if not words:
                 continue
             if words[0] == "MACRO":
-                macro = {"size": None, "pins": {}}
+                macro = {"size": None, "class": None, "pins": {}}
                 macros[words[1]] = macro
             elif macro is None:
                 continue
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = " ".join(word for word in words[1:] if word != ";")
             elif words[0] == "SIZE" and pin is None:
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -209,6 +211,7 @@ def check(report, args):
     # Ties
     tie_nets = {}
     rows = []
+    diodes = 0
     for name, component in sorted(components.items()):
         if component["master"] not in ties:
             continue
@@ -221,9 +224,12 @@ def check(report, args):
         pins = nets[net_name]["pins"]
         ports = [pin for instance, pin in pins if instance == "PIN"]
         others = [(instance, pin) for instance, pin in pins if instance not in ("PIN", name)]
-        loads = [(instance, pin) for instance, pin in others
-                 if macros[components[instance]["master"]]["pins"][pin]["direction"] == "INPUT"]
-        drivers = [item for item in others if item not in loads]
+        inputs = [(instance, pin) for instance, pin in others
+                  if macros[components[instance]["master"]]["pins"][pin]["direction"] == "INPUT"]
+        drivers = [item for item in others if item not in inputs]
+        # An antenna diode is no load, as sign-off counts fanout
+        loads = [item for item in inputs if macros[components[item[0]]["master"]]["class"] != "CORE ANTENNACELL"]
+        diodes += len(inputs) - len(loads)
         if drivers:
             failures.append(f"tie net {net_name} also has the output {drivers[0][0]}/{drivers[0][1]}")
         if ports:
@@ -251,7 +257,8 @@ def check(report, args):
     fanouts = Counter(row[2] for row in measured)
     report.say(f"ties: {len(rows)} ({len(rows) - len(measured)} on ports), "
                f"{sum(row[2] for row in measured)} tied pins, worst fanout {worst_fanout}, "
-               f"worst distance {worst_distance[3]:.1f} um ({worst_distance[0]} to {worst_distance[4]})")
+               f"worst distance {worst_distance[3]:.1f} um ({worst_distance[0]} to {worst_distance[4]}), "
+               f"{diodes} antenna diodes on tie nets set aside")
     report.say("fanout  ties")
     for fanout in sorted(fanouts):
         report.say(f"{fanout:6d}  {fanouts[fanout]}")
