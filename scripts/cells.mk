@@ -14,8 +14,8 @@ TIE_SPARE_RUN = cd $(SCRIPTS_ROOT) && $(SCRIPTS_PYTHON) scripts/tie_spare_check.
 tie-spare-check:
 	$(TIE_SPARE_RUN) --def $(TIE_SPARE_DEF) --report $(SCRIPTS_BUILD)/tie_spare_check.txt
 
-# The first spare NAND2 moved 200 um east, away from its tie, and in a second copy the first spare
-# inverter's output put on the tie net of its input
+# The first spare NAND2 moved 200 um east, away from its tie, in a second copy the first spare
+# inverter's output put on the tie net of its input, and in a third every antenna diode made a buffer
 tie-spare-check-bad:
 	@test -f $(TIE_SPARE_DEF) || { echo "$@: no DEF $(TIE_SPARE_DEF)"; exit 1; }
 	@mkdir -p $(TIE_SPARE_BAD)
@@ -28,3 +28,6 @@ tie-spare-check-bad:
 	  $(TIE_SPARE_DEF) > $(TIE_SPARE_BAD)/spare_output.def
 	@$(call expect_failure,$(TIE_SPARE_RUN) --def $(TIE_SPARE_BAD)/spare_output.def --report $(TIE_SPARE_BAD)/spare_output.txt,\
 	  $(TIE_SPARE_BAD)/spare_output.txt,spare output spare_x[0-9]*y[0-9]*_inv_1/Y is on net)
+	sed 's/ sg13g2_antennanp + / sg13g2_buf_1 + /' $(TIE_SPARE_DEF) > $(TIE_SPARE_BAD)/diodes_as_loads.def
+	@$(call expect_failure,$(TIE_SPARE_RUN) --def $(TIE_SPARE_BAD)/diodes_as_loads.def --report $(TIE_SPARE_BAD)/diodes_as_loads.txt,\
+	  $(TIE_SPARE_BAD)/diodes_as_loads.txt,drives [0-9]* pins. over 8)
