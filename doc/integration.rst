@@ -5,10 +5,10 @@ Integration notes
 placed between the frame-memory reader (south edge) and the view renderer
 (north edge), with APB, clocks, resets and test on the west edge. This page is
 for the chip team. It tells how to place, connect, time and test the block
-from its views, without reading the flow. Its figures are those of the
-rebuilt layout of release 1.3's flow (run 21: run 19's layout with the
-timing ECO of commit 74fe2e4) and its views. The port list
-and the register map are in the interface specification.
+from its views, without reading the flow. Its figures are those of run 24,
+the layout of release 1.3's flow with antenna diodes at the SRAMs (commit
+8a5bcc5), and of its views. The port list and the register map are in the
+interface specification.
 
 Release 1.3 is a new layout of the same design: release 1.2's change to the
 APB side is in the RTL, the clock tree is built from smaller buffers and
@@ -25,10 +25,16 @@ Everything else at the boundary must be taken from the new views:
   each still meets the port budgets of the specification;
 * power at the workload is 57.49 mW, against 64.94 mW (Power, below).
 
-Run 21 changed only the last stage, the timing ECO, against run 19's views:
-the LEF is the same, and the Liberty arcs moved by at most 37 ps at the slow
-corner (setup of ``ref_data[55]``) and 19 ps at the fast corner
-(``scan_out[3]``). The insertion moved by 2 ps or less.
+Run 24 is routed anew around 1,748 antenna diodes at the SRAMs. Against
+release 1.3's views the outline and pins are unchanged, and:
+
+* three inputs changed their diffusion area in the LEF, since antenna repair
+  put its diodes on other port nets (``cur_data[10]`` and ``cur_data[42]``
+  gain 2.0154 um2, ``cur_data[60]`` loses it);
+* the Liberty arcs moved by up to 0.249 ns at the slow corner (setup of
+  ``apb_penable``, whose budget is 10 ns) and 0.080 ns at the fast corner;
+* the clock insertion moved by 4 ps or less;
+* power at the workload is 57.53 mW, against 57.49 mW.
 
 Views
 -----
@@ -115,10 +121,11 @@ cell LEFs' own figures, and fails on any pin whose figure is missing or
 different.
 
 The LEF gives no metal area behind a pin, and one input's own wire already
-breaks the ratio. On run 21, ``cur_data[4]``'s net inside the block ends on
-one ``sg13g2_dlygate4sd3_1`` with no diode, and the kit's antenna deck, run
-on the block's GDS alone, reads a cumulative ratio of 203.8 against 200 at
-that gate (runs/21). The chip should join its driver to ``cur_data[4]`` on
+breaks the ratio. On run 24, ``cur_data[4]``'s net inside the block ends on
+one ``sg13g2_dlygate4sd3_1`` with no diode, and the kit's antenna deck read
+strictly, on the block's GDS alone, gives a cumulative ratio of 203.0 against
+200 at that gate (runs/24; 203.8 on run 21, where the deck as shipped read the
+same). The chip should join its driver to ``cur_data[4]`` on
 Metal2 or Metal3, or put a diode beside the pin, and check that net in its
 flat GDS.
 
@@ -214,7 +221,7 @@ margin from the shift clocks, or only while the clocks are stopped.
 ``make views-check`` times the block as one cell from each Liberty file,
 under the port budgets of its mode, and compares every port's worst setup and
 hold slack with flat timing of the routed block at the same corner. It
-allows 35 ps. On run 21 the worst differences are these:
+allows 35 ps. On run 24 the worst differences are these:
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +231,13 @@ allows 35 ps. On run 21 the worst differences are these:
      - typical (ps)
      - fast (ps)
    * - ``func``
-     - 5.1
-     - 4.7
-     - 3.0
+     - 4.8
+     - 4.0
+     - 2.5
    * - ``shift``
-     - 5.1
-     - 4.7
-     - 3.0
+     - 4.8
+     - 4.0
+     - 2.5
 
 The clock ports drive little wire inside the block: ``pix_clk`` one
 ``sg13g2_buf_16`` beside its pin (0.020 pF in the model), ``apb_pclk`` two,
@@ -267,41 +274,41 @@ the block's clock pins by the insertion below, read from the Liberty models
      - register arrivals, mean (ns)
    * - ``pix_clk``
      - slow
-     - 1.615 / 2.430
-     - 2.246
+     - 1.619 / 2.433
+     - 2.248
    * - ``pix_clk``
      - typical
-     - 1.018 / 1.534
+     - 1.019 / 1.537
      -
    * - ``pix_clk``
      - fast
-     - 0.687 / 1.039
-     - 1.006
+     - 0.687 / 1.042
+     - 1.007
    * - ``apb_pclk``
      - slow
-     - 1.034 / 1.155
-     - 1.161
+     - 1.035 / 1.156
+     - 1.162
    * - ``apb_pclk``
      - typical
      - 0.647 / 0.723
      -
    * - ``apb_pclk``
      - fast
-     - 0.429 / 0.484
+     - 0.429 / 0.483
      - 0.498
 
 The models' minimum includes the clock pins of the SRAMs, which the tree
 reaches before the registers. It leaves out the clock gates, about half of
 which see the edge earlier still. The register mean is the arrival that the
 port budgets count from, measured by ``make clock-skew`` on the final layout
-at the slow and fast corners (4,357 ``pix_clk`` registers, spread 0.285 ns at
-slow and 0.142 ns at fast; 420 ``apb_pclk`` registers, spread 0.114 ns and
+at the slow and fast corners (4,357 ``pix_clk`` registers, spread 0.298 ns at
+slow and 0.147 ns at fast; 420 ``apb_pclk`` registers, spread 0.114 ns and
 0.055 ns). Against release 1.2 the ``pix_clk`` insertion is about 0.3 ns
 longer at the slow corner and 0.09 ns at the fast one, because the tree is
 built from smaller buffers.
 
 The ``pix_clk`` tree starts at a ``sg13g2_buf_16`` beside the pin. Every
-clock net above the leaves, 870 nets and 103.0 mm in all, is routed on a
+clock net above the leaves, 869 nets and 102.8 mm in all, is routed on a
 non-default rule of minimum width and twice the minimum spacing (0.42 um on
 Metal2 to Metal5), and the leaf nets on the default rule. The block was not
 analysed for crosstalk, and the rule is what keeps the clock's coupling down
@@ -309,8 +316,8 @@ instead.
 
 The SRAMs are clocked ahead of their registers on purpose, so that their
 read data has more of the cycle. Their clock pins see the edge
-0.443 to 0.639 ns before the registers that they feed at the slow corner,
-and 0.196 to 0.276 ns before at the fast corner.
+0.443 to 0.629 ns before the registers that they feed at the slow corner,
+and 0.197 to 0.270 ns before at the fast corner.
 This is inside the block and needs nothing from the chip, but a top that
 times the block flat will see it.
 
@@ -381,12 +388,13 @@ The block's supply pins are the vertical TopMetal1 straps every 75.6 um. Its
 static IR drop was judged with feed points only where chip TopMetal2 straps
 cross them at a pitch of 151.2 um, so the chip must provide TopMetal2 straps
 at 151.2 um or closer over the whole block, joined by TopVia2 to every
-TopMetal1 strap that they cross. Power at the workload is 57.49 mW at the typical corner
-(run 21; release 1.2: 64.94 mW), and its split is in the README.
+TopMetal1 strap that they cross. Power at the workload is 57.53 mW at the
+typical corner (run 24; release 1.2: 64.94 mW), and its split is in the
+README.
 
 The block has no fill. Its density per layer, measured from its GDS by
-``make density`` (window 800 um wide in steps of 400 um, clipped to the
-block's height), is below the kit's minimum on most layers:
+``make density`` on run 24 (window 800 um wide in steps of 400 um, clipped
+to the block's height), is below the kit's minimum on most layers:
 
 .. list-table::
    :header-rows: 1
@@ -397,38 +405,38 @@ block's height), is below the kit's minimum on most layers:
      - kit rule, global (%)
      - kit rule, 800 um window (%)
    * - Activ
-     - 27.56
-     - 24.36 / 30.78
+     - 27.68
+     - 24.50 / 30.89
      - 35 to 55
      - 25 to 65
    * - GatPoly
-     - 16.32
+     - 16.20
      -
      - at least 15
      -
    * - Metal1
-     - 23.76
-     - 20.90 / 27.41
+     - 23.85
+     - 21.01 / 27.49
      - 35 to 60
      - 25 to 75
    * - Metal2
-     - 11.43
-     - 9.52 / 12.42
+     - 11.48
+     - 9.55 / 12.46
      - 35 to 60
      - 25 to 75
    * - Metal3
-     - 14.35
-     - 12.27 / 16.28
+     - 14.38
+     - 12.28 / 16.26
      - 35 to 60
      - 25 to 75
    * - Metal4
-     - 10.31
-     - 7.45 / 12.77
+     - 10.32
+     - 7.49 / 12.76
      - 35 to 60
      - 25 to 75
    * - Metal5
-     - 16.34
-     - 13.84 / 17.77
+     - 16.39
+     - 13.90 / 17.74
      - 35 to 60
      - 25 to 75
    * - TopMetal1

@@ -262,5 +262,14 @@ standard-cell area placed in the core.
      - not run
      - not run
      - not run
+   * - 24 antenna diodes at the SRAMs: ``make eco views`` of 8a5bcc5 from an empty build folder, ``make signoff`` of c571e1c
+     - c571e1c
+     - SIGNOFF PASS (30 checks, DRC 0 markers on 862 rules); 1,748 SRAM diodes; ``make antenna-strict`` fails on one input port's gate (203.0), no SRAM gate over
+     - +0.2963 (signoff)
+     - 0
+     - +0.0554 (signoff; +0.0511 in shift)
+     - 0
+     - 0
+     - 574,274 (cells)
 
 Each run has a record beside this table.

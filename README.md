@@ -24,9 +24,21 @@ SIGNOFF PASS in 3 hours 40 minutes (31 checks passed; DRC on the kit's main
 and extra rules, 0 markers; every project check in the target passed), and
 `signoff run --release` passed on the same build (31 checks, record 22 of 22
 against run 21's figures). That build's layout is byte for byte run 21's,
-the working build's layout of record (runs/22). Later commits add records
-and `make antenna-strict`, a stricter antenna check that fails on this
-layout (open items).
+the working build's layout of record then (runs/22). Later commits add
+records and `make antenna-strict`, a stricter antenna check that fails on
+this layout (open items).
+
+Since release 1.3 the flow puts an antenna diode in front of every SRAM
+input and beside every gate that an SRAM output drives (physical plan,
+Antenna diodes), because the kit's antenna deck read strictly put three of
+release 1.3's SRAM inputs over the ratio. Run 24 built that flow (commit
+8a5bcc5) from an empty build folder, and `make signoff` of commit c571e1c on
+that build reached SIGNOFF PASS (30 checks, DRC 0 markers on 862 rules),
+with every project check in the target passing (runs/24). `make
+antenna-strict`, which is not part of the target, now marks one gate, on an
+input port's net, at 203.0 (open items). The layout picture, the views under
+`views/` and the figures below are run 24's. It is not a release: no
+clean-checkout build and no `signoff run --release` has run on it.
 
 **Release 1.2 is commit 80cb66e, signed off**, the previous release.
 It is release 1.1's layout with one functional change made as an ECO on its
@@ -50,47 +62,45 @@ own commit.
 
 ## Targets and results
 
-Measured on run 21, the working build of the flow of commit 74fe2e4 (run 19's
-database up to the final stage, and the ECO of 74fe2e4), unless the row says
-otherwise. Its figures are in `runs/signoff.csv`; runs/19 and runs/21 set
-them against release 1.2's (runs/17). Release 1.3's clean build (run 22,
-commit e1b819a) rebuilt the same layout byte for byte, and its sign-off
-matched these figures (record 22 of 22).
+Measured on run 24, the build of the flow of commit 8a5bcc5 from an empty
+build folder, signed off at commit c571e1c, unless the row says otherwise.
+Its figures are in `runs/signoff.csv`, and runs/24 sets them against
+release 1.3's (run 21, whose figures release 1.3's clean build matched).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 21 | 74fe2e4 |
-| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | 74fe2e4 |
-| pass start at width 240, every stream ready (plan) | 500 cycles | 486 | same | 74fe2e4 |
-| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 21 | 74fe2e4 |
+| cycles per block (workload) | 18 | 18.000 | `signoff` bench, `+test=workload`, run 24 | c571e1c |
+| row cycles x 540 (frame) | 2,475,000 | 4,320 x 540 = 2,332,800 | same | c571e1c |
+| pass start at width 240, every stream ready (plan) | 500 cycles | 486 | same | c571e1c |
+| spatial loop, decision to cost | 10 cycles | 7 (row turns 7), netlist simulation of the final netlist | `make final-scripts`, run 24 | c571e1c |
 | OFFSETS | 1 to 3 | 3 built; 1 and 2 pass the bench | `make offsets` | b62e358 |
-| power at the workload (project goal) | 58.4 mW (release 1.2: 64.94) | 57.49 mW: macros 21.54, sequential 16.60, clock network 9.13, combinational 10.22 | `signoff` power and goals, `make power-report`, run 21 | 74fe2e4 |
-| placed cells | about 30,000 | 31,346 (release 1.2: 34,038), of them 943 ties and 792 spare cells; 23,880 synthesized | `signoff` size and placement, run 21 | 74fe2e4 |
-| cell area | reported against release 1.2 | 564,763 um2 (release 1.2: 621,864), of it 6,844 in ties and 12,019 in spare groups | `signoff` placement, `make tie-spare-check`, run 21 | 74fe2e4 |
-| tie cells | up to 8 pins within 100 um (physical plan) | 943 ties (release 1.2: 4,611), 6,479 tied pins, largest fanout 8, farthest pin 93.3 um | `make tie-spare-check`, run 21 | 74fe2e4 |
-| spare groups | one per 150 um square outside the SRAM halos | 72 groups of 11 cells, every input tied, outputs open, no spare flop on a chain or a clock net | `make tie-spare-check`, run 21 | 74fe2e4 |
-| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um; outline and every pin equal to release 1.2's | `signoff` goals, `make boundary-compare`, run 21 | 74fe2e4 |
-| utilization as specified | 46% | 45.91% (49.73% with every cell but fill) | `make final-scripts`, run 21 | 74fe2e4 |
-| setup, every mode and corner | >= 0; func slow at least +0.20 ns | +0.2266 ns (func slow), +1.3422 (typ), +1.8887 (fast); shift +4.4652; TNS 0 | `signoff`, run 21 | 74fe2e4 |
-| hold, every mode and corner | >= 0 | +0.0500 ns (worst, shift fast, `scan_in[2]` to a `u_bank2` scan input), func +0.0549 (fast), +0.1092 (typ), +0.1826 (slow); TNS 0 | `signoff`, run 21 | 74fe2e4 |
-| transition, capacitance, fanout | 0.64 ns (SDC), Liberty | 0 over (electrical 19 of 19) | `signoff` electrical, run 21 | 74fe2e4 |
-| global-route overflow | 0 | 0 | flow, run 19 (run 21 keeps its global route) | e152e98 |
-| static IR drop | 3% per rail | 0.15% (1.76 mV) at 57.5 mW | `signoff` ir, run 21 | 74fe2e4 |
-| LVS | clean | pass (11 of 11) | `signoff` lvs, run 21 | 74fe2e4 |
-| antenna ratio, kit's deck read strictly (own check) | 200 | 4 inputs over: 227.7, 215.5 and 205.8 on three record-store SRAM inputs, 203.8 on the hold buffer of the `cur_data[4]` input (missed); `signoff`'s antenna check and the flow's pass | `make antenna-strict`, run 21 | 74fe2e4 |
-| DRC (main and extra rules) | clean | 0 markers, 862 rules | `signoff` drc, `make signoff` of the release build, run 22 | e1b819a |
-| pix_clk register skew (own check) | 0.35 ns | 0.285 ns at slow, 0.142 at fast | `make final-scripts`, run 21 | 74fe2e4 |
-| clock balance from the tree stage | the ECO makes no clock edit | spread 0.283 ns after the tree, 0.300 after global route, 0.302 at the ECO's first measurement; the ECO gave 6 `u_sequencer` registers a clock buffer of their own, and their net took the trunk rule (missed) | flow logs, run 21 | 74fe2e4 |
-| clock nets on the trunk rule | every net above the leaves, 0.42 um kept | 870 of 870 nets (103.0 mm), the net that the ECO's 6 buffers hang on among them; 0 of 7,418 segments closer than 0.42 um | `make clock-rule`, run 21 | 74fe2e4 |
-| leaf clock nets | the four long `u_sequencer` leaves shorter (0.64 to 1.18 mm) | longest leaf 421 um (a `u_sequencer` group); the groups' long wires are trunk nets on the rule | `make power-report`, run 21 | 74fe2e4 |
-| u_current register array density | under 80% (89% on run 13) | 78.7% of the line clock net's box (90.3% on release 1.2's final DEF) | `make cell-density`, run 21 | 74fe2e4 |
-| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.443 to 0.639 ns at slow | `make final-scripts`, run 21 | 74fe2e4 |
-| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated; spare flops on none | `make final-scripts`, run 21 | 74fe2e4 |
-| views against flat timing (own check) | 35 ps | func 5.1 ps at slow, 4.7 typical, 3.0 fast; shift 5.1, 4.7, 3.0 | `make views-check`, run 21 | 74fe2e4 |
-| LEF antenna data (own check) | every signal pin | 288 of 288 pins equal the database's cells | `make views-check`, run 21 | 74fe2e4 |
-| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 21 | 74fe2e4 |
-| APB settle wait (design review E1) | specification's edges | acknowledge, fetch and status checked at APB edges 2 to 20 after an APB reset, at the specified and at equal clocks | `signoff` bench, run 21 | 74fe2e4 |
-| coverage and mutants | release 1.2's | lines 100%, branches 99.7%, mutants 96.7% (29 of 30), control 100% (20 of 20), mutant 105 caught | `signoff` coverage and mutants, run 21 | 74fe2e4 |
+| power at the workload (project goal) | 58.4 mW (release 1.2: 64.94) | 57.53 mW: macros 21.56, sequential 16.60, clock network 9.14, combinational 10.24 (release 1.3: 57.49) | `signoff` power and goals, `make power-report`, run 24 | c571e1c |
+| placed cells | about 30,000 | 33,098 (release 1.3: 31,346), of them 943 ties, 792 spare cells and 1,803 antenna diodes (1,748 at the SRAMs); 23,880 synthesized | `signoff` size and placement, run 24 | c571e1c |
+| cell area | reported against release 1.2 | 574,274 um2 (release 1.3: 564,763; release 1.2: 621,864), of it 6,844 in ties and 12,019 in spare groups | `signoff` placement, `make tie-spare-check`, run 24 | c571e1c |
+| tie cells | up to 8 pins within 100 um (physical plan) | 943 ties (release 1.2: 4,611), 6,479 tied pins, largest fanout 8, farthest pin 93.3 um; 1,084 antenna diodes on tie nets set aside | `make tie-spare-check`, run 24 | c571e1c |
+| spare groups | one per 150 um square outside the SRAM halos | 72 groups of 11 cells, every input tied, outputs open, no spare flop on a chain or a clock net | `make tie-spare-check`, run 24 | c571e1c |
+| die area (outline goal) | 1,836,730 to 1,836,732 um2 | 1,836,731 um2 (2347.38 x 782.46 um), core 2327.04 x 759.78 um; outline and every pin equal to release 1.2's | `signoff` goals, `make boundary-compare`, run 24 | c571e1c |
+| utilization as specified | 46% | 46.35% (50.27% with every cell but fill) | `make final-scripts`, run 24 | c571e1c |
+| setup, every mode and corner | >= 0; func slow at least +0.20 ns | +0.2963 ns (func slow), +1.3332 (typ), +1.8843 (fast); shift +4.5142; TNS 0 | `signoff`, run 24 | c571e1c |
+| hold, every mode and corner | >= 0 | +0.0511 ns (worst, shift fast, `scan_in[2]` to a `u_bank2` scan input), func +0.0554 (fast), +0.1045 (typ), +0.2143 (slow); TNS 0 | `signoff`, run 24 | c571e1c |
+| transition, capacitance, fanout | 0.64 ns (SDC), Liberty | 0 over (electrical 19 of 19); closest an SRAM output at 60.55 of 64 fF | `signoff` electrical, run 24 | c571e1c |
+| global-route overflow | 0 | 0 | flow, run 24 | 8a5bcc5 |
+| static IR drop | 3% per rail | 0.15% (1.77 mV) at 57.5 mW | `signoff` ir, run 24 | c571e1c |
+| LVS | clean | pass (11 of 11) | `signoff` lvs, run 24 | c571e1c |
+| antenna ratio, kit's deck read strictly (own check) | 200 | 1 input over: 203.0 on the hold buffer of the `cur_data[4]` input (missed); no SRAM gate over (run 21: 227.7, 215.5 and 205.8 on three SRAM inputs); `signoff`'s antenna check and the flow's pass | `make antenna-strict`, run 24 | c571e1c |
+| DRC (main and extra rules) | clean | 0 markers, 862 rules | `signoff` drc, run 24 | c571e1c |
+| pix_clk register skew (own check) | 0.35 ns | 0.298 ns at slow, 0.147 at fast | `make final-scripts`, run 24 | c571e1c |
+| clock balance from the tree stage | the ECO makes no clock edit | spread 0.283 ns after the tree, 0.300 after global route, 0.300 at the ECO's first measurement, at its 0.30 ns guard; no clock edit (run 21: 0.302 and six buffers) | flow logs, run 24 | 8a5bcc5 |
+| clock nets on the trunk rule | every net above the leaves, 0.42 um kept | 869 of 869 nets (102.8 mm); 0 of 7,504 segments closer than 0.42 um | `make clock-rule`, run 24 | c571e1c |
+| leaf clock nets | the four long `u_sequencer` leaves shorter (0.64 to 1.18 mm) | longest leaf 421 um (a `u_sequencer` group); the groups' long wires are trunk nets on the rule | `make power-report`, run 24 | c571e1c |
+| u_current register array density | under 80% (89% on run 13) | 78.7% of the line clock net's box (90.3% on release 1.2's final DEF) | `make cell-density`, run 24 | c571e1c |
+| SRAM clock ahead of its registers | about 0.5 ns (0.3 to 0.7) | 0.443 to 0.629 ns at slow | `make final-scripts`, run 24 | c571e1c |
+| scan chains | 8, none mixing clocks | 8 chains (416 + 7 x 622 = 4,770 flip-flops), shift simulated; spare flops on none | `make final-scripts`, run 24 | c571e1c |
+| views against flat timing (own check) | 35 ps | func 4.8 ps at slow, 4.0 typical, 2.5 fast; shift 4.8, 4.0, 2.5 | `make views-check`, run 24 | c571e1c |
+| LEF antenna data (own check) | every signal pin | 288 of 288 pins equal the database's cells | `make views-check`, run 24 | c571e1c |
+| four-state reset | no unknown control output | 0 unknown samples, final netlist | `make final-scripts`, run 24 | c571e1c |
+| APB settle wait (design review E1) | specification's edges | acknowledge, fetch and status checked at APB edges 2 to 20 after an APB reset, at the specified and at equal clocks | `signoff` bench, run 24 | c571e1c |
+| coverage and mutants | release 1.2's | lines 100%, branches 99.7%, mutants 100% (30 of 30), control 100% (20 of 20), mutant 105 caught; mutant 30 (offset clamp) reported equivalent, run 21's only survivor | `signoff` coverage and mutants, run 24 | c571e1c |
 
 The placed-cell estimate of the statement of work is about 30,000. The
 specification's size check has a ceiling of 60,000 cells (`cells`), twice
@@ -110,11 +120,11 @@ script; `signoff`'s clocks check also holds the registers' clock pins to
 `make views` builds the views for chip integration into `build/views` from
 the timing ECO's final database, and `make signoff` builds and checks them.
 The LEF abstract and the Liberty models are committed under `views/` as
-generated files, at present from run 21's layout; every full sign-off run
+generated files, at present from run 24's layout; every full sign-off run
 compares them with the ones just built, and `make boundary-compare` holds the
 LEF's outline and pins to release 1.2's (`views/boundary_release_1_2.txt`).
-From a clean checkout, `make eco views` builds them in about an hour and
-three quarters on 8 threads.
+From an empty build folder, `make eco views` built them in about an hour and
+a half on 8 threads (run 24).
 
 | view | built file | committed |
 |---|---|---|
@@ -171,15 +181,12 @@ register array, on the netlist and DEF written from the final database), and
 measures the GDS's density (`make density`). Each new check's `-bad` twin
 runs in the same target. `make apb-cases` works design review case E1 through
 at several clocks on release 1.1's APB unit and on the present one. `make
-signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. In the working
-build of run 19, the flow to the final layout took 1 hour 40 minutes on 8
-threads (47 minutes of it the ECO's three rounds), and `make signoff` on that
-layout took 1 hour 51 minutes (`signoff run` 1 hour 48 minutes, 6,383 s of it
-DRC with the kit's extra rules). Run 21's ECO (one round) and its final
-report, GDS and timing took 31 minutes; on its layout, `signoff run` without
-DRC took about 10 minutes, and every project check passed and each `-bad`
-twin failed as it should. `make density` measures 8 of 9 layers outside the
-kit's global rules (no fill, as before; run 19).
+signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. In run 24, from
+an empty build folder on 8 threads, synthesis through the clock tree took 9
+minutes and global route through the views 81 (41 of them the ECO's two
+rounds). `make signoff` on that layout took 1 hour 56 minutes, 6,251 s of it
+DRC with the kit's extra rules. `make density` measures 8 of 9 layers
+outside the kit's global rules (no fill, as before; run 24).
 
 The design has one level, so there is no flat-timing script.
 
@@ -201,36 +208,41 @@ The design has one level, so there is no flat-timing script.
 
 ## Open items and known weaknesses
 
-- `make antenna-strict` fails on run 21. It runs the kit's antenna deck with
+- `make antenna-strict` fails on run 24. It runs the kit's antenna deck with
   the edits that sign-off's closing notes give, so that a gate whose net
   reaches its driver only through a higher metal is judged on the lower
-  layers too. Four inputs are over the ratio of 200: three record-store SRAM
-  inputs (227.7, 215.5, 205.8) and the hold buffer on `cur_data[4]`'s net
-  (203.8), whose driver is outside the block. The kit's deck without the
-  edits marks that last one too: the block's own wire on `cur_data[4]`
-  takes that gate over the ratio, which the LEF's antenna data (gate and
-  diffusion areas only) does not show the chip (runs/21). Sign-off's antenna
-  check and the flow's are OpenROAD's `check_antennas`, which passes them
-  (tool: it does not judge these gates so), so sign-off's verdict does not
-  include this; the project's check stands in (`signoff/pending`) and is
-  not part of `make signoff`. Run 23 (the same layout, rebuilt) tried
-  sign-off's antenna check again with `signoff` 1.6d: it passes, and
-  `make antenna-strict` marks the same gates. The fix for the next build is antenna repair
-  with a ratio margin on the SRAM inputs.
-- The tree stage's balance (0.24 ns) leaves too little room for routing: the
-  ECO still measures a register spread of 0.302 ns at its first extraction,
-  over its 0.30 ns guard, and gives six `u_sequencer` registers of
-  `clknet_2_0__leaf_u_sequencer/dependent_clk` a `sg13g2_buf_4` each (the
-  target "the ECO makes no clock edit" is missed). That net now takes the
-  trunk rule (run 19 missed it, and `make clock-rule` failed there). A
-  tighter target is no cure: at 0.20 ns a trial read 0.331 ns after the tree
-  stage. The `u_sequencer` gate groups span 0.22 to 0.30 ns by themselves,
-  since their long leaves were split, and a group is balanced only as a
-  whole (runs/21). The next build should balance inside such a group.
-- Setup at the slow corner is +0.2266 ns, above the 0.20 ns kept for the
-  release but under run 19's +0.3130: the ECO stops at its 0.22 ns target,
-  which run 21's single round met. Run 19's first round ended at +0.214 ns
-  with slew and fanout misses, and its second reached +0.313.
+  layers too. One input is over the ratio of 200: the hold buffer on
+  `cur_data[4]`'s net (`hold9059`, 203.0), whose driver is outside the
+  block. Inside the block that net has no diffusion, and its own wire takes
+  the gate over the ratio, which the LEF's antenna data (gate and diffusion
+  areas only) does not show the chip (integration notes). The closing notes
+  let a ratio of up to 220 stand, but the project's check keeps the kit's
+  200, so this is a miss. The flow places no diode at the gates on input
+  port nets, which is the fix. The three SRAM inputs over the ratio on run
+  21 (227.7, 215.5, 205.8) have diodes since run 24, and no SRAM gate is
+  marked (runs/24). Sign-off's antenna check and the flow's are OpenROAD's
+  `check_antennas`, which passes all of them (tool: it does not judge these
+  gates so), so sign-off's verdict does not include this; the project's
+  check stands in (`signoff/pending`) and is not part of `make signoff`.
+  Runs 23 and 24 tried sign-off's antenna check again with `signoff` 1.6d,
+  with the same result.
+- The SRAM diodes stand at most 39.2 um beyond the 40 um halo from their
+  pins (the plan allows 40 um), because legalization moved them along the
+  window SRAMs' crowded pin rows. Whether the router joins each diode near
+  its pin on a low layer is judged only by `make antenna-strict` on the GDS.
+- The tree stage's balance (0.24 ns) leaves little room for routing. On run
+  24 the ECO measured a register spread of 0.300 ns at its first
+  extraction, exactly its 0.30 ns guard, and made no clock edit. On run 21
+  it measured 0.302 ns and gave six `u_sequencer` registers a
+  `sg13g2_buf_4` each. A tighter target is no cure: at 0.20 ns a trial read
+  0.331 ns after the tree stage. The `u_sequencer` gate groups span 0.22 to
+  0.30 ns by themselves, since their long leaves were split, and a group is
+  balanced only as a whole (runs/21). Balancing inside such a group is not
+  done.
+- Setup at the slow corner is +0.2963 ns on run 24. The ECO repairs to at
+  least its 0.22 ns target, and its rounds, not the target, decide how far
+  above it the result lands: run 21's single round stopped at +0.2266 ns,
+  run 24's two rounds reached +0.2963.
 - The clock's register spread is judged against the project's own 0.35 ns
   and the ECO's 0.30 ns, which are not a specification's target. The leaf
   nets stay on the default rule; the longest is 421 um.
@@ -267,8 +279,10 @@ The design has one level, so there is no flat-timing script.
   `clock_balance.tcl`) have no `-bad` twins of their own. Their results are
   held by `make tie-spare-check`, `make clock-skew`, `make clock-rule` and
   sign-off, each of which has one or is sign-off's.
-- One mutant of the sign-off draw survives: an offset clamp constant that
-  only OFFSETS 1 and 2 can show (caught by `make offsets`). The settle
+- On run 21 one mutant of the sign-off draw survived: an offset clamp
+  constant that only OFFSETS 1 and 2 can show (caught by `make offsets`).
+  On run 24 the sign-off tool (1.6d) reports that mutant (30) proved
+  equivalent, and catches every other mutant of its draw. The settle
   counter's mutant (105) is caught in 11 of the 12 bench runs by the settle
   sweep, whatever the counter's phase; the workload run has no sweep, so
   that it stays the activity for power, and does not catch it.
